@@ -8,6 +8,10 @@ PNR_LOG = -log
 # The timer only warns when a query finds no object or an exception is left with an empty list.
 PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 
+# Static timer of the flat timing check
+# Run one Tcl script on one thread.
+FLAT_TIMER = laypnr -no_splash -threads 1 -exit
+
 # Synthesis
 # Run one level: top, RTL files, SDC and output folder.
 define synthesize
