@@ -1,8 +1,10 @@
 # Flat timing across the hierarchy
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
+import shlex
 import subprocess
 import tomllib
 
@@ -30,11 +32,22 @@ def modes(config):
 
 
 def inputs_of(options):
-    return [options.top_netlist, options.top_spef, options.block_netlist, options.block_spef, options.config, SCRIPT]
+    sdcs = [path for sdc in modes(options.config).values() for path in sdc]
+    return [options.top_netlist, options.top_spef, options.block_netlist, options.block_spef, options.config, SCRIPT,
+            *sdcs]
 
 
-def stamp(paths):
-    return {path: [os.path.getsize(path), os.path.getmtime(path)] for path in paths}
+# Fingerprint the inputs by content, so that a rebuild with equal results reuses the sessions
+def stamp(paths, timer):
+    digests = {}
+    for path in paths:
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        digests[path] = digest.hexdigest()
+    digests["timer"] = timer
+    return digests
 
 
 # Run one session a mode and corner
@@ -50,15 +63,15 @@ def session(options, mode, sdc, corner):
                        FLAT_TOP=options.top, FLAT_BLOCK=options.block, FLAT_COPIES=str(options.copies),
                        FLAT_TOP_SPEF=options.top_spef, FLAT_BLOCK_SPEF=options.block_spef,
                        FLAT_SDC=" ".join(sdc), FLAT_OUT=folder, FLAT_HUB=options.hub)
-    step(f"timing {mode} at {corner} flat, log in {folder}/sta.log")
-    with open(os.path.join(folder, "sta.log"), "w") as log:
+    step(f"timing {mode} at {corner} flat, log in {folder}/timer.log")
+    with open(os.path.join(folder, "timer.log"), "w") as log:
         try:
-            code = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT], env=environment,
+            code = subprocess.run([*shlex.split(options.timer), SCRIPT], env=environment,
                                   stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
         except subprocess.TimeoutExpired:
             return f"{mode} {corner}: the timer ran out of time"
     if code != 0 or not os.path.exists(result):
-        return f"{mode} {corner}: the timer stopped (exit {code}); see {folder}/sta.log"
+        return f"{mode} {corner}: the timer stopped (exit {code}); see {folder}/timer.log"
     step(f"timed {mode} at {corner}")
     return None
 
@@ -67,7 +80,7 @@ def ensure_results(options):
     for path in inputs_of(options):
         need(path, "timing input")
     manifest = os.path.join(options.results, "inputs.json")
-    wanted = stamp(inputs_of(options))
+    wanted = stamp(inputs_of(options), options.timer)
     if os.path.exists(manifest) and json.load(open(manifest)) == wanted:
         step(f"flat results in {options.results} are up to date")
         return []
@@ -185,6 +198,7 @@ def main():
     parser.add_argument("--block-spef", required=True)
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the static timer")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--results", required=True)

@@ -89,7 +89,7 @@ utilization-fault:
 # Flat timing, skew and exchange legs
 # The three share one set of timer sessions, which rerun only when a netlist, parasitics or constraint changes.
 FLAT_TIMING = python3 scripts/check_flat_timing.py --top gce_cluster --block gce_slice --copies $(CHECK_FLAT_COPIES) \
-  --config $(CHECK_FLAT_CONFIG) --lib-dir $(PLATFORM_DIR)/lib/NLDM --corners SS FF --jobs $(LAYOUT_JOBS) \
+  --config $(CHECK_FLAT_CONFIG) --timer "$(FLAT_TIMER)" --lib-dir $(PLATFORM_DIR)/lib/NLDM --corners SS FF --jobs $(LAYOUT_JOBS) \
   --max-skew-ps 100 --hub $(CHECK_HUB) --max-cycles 7
 FLAT_INPUTS = --top-netlist $(CHECK_CLUSTER_NETLIST) --top-spef $(CHECK_CLUSTER_SPEF) \
   --block-netlist $(CHECK_SLICE_NETLIST) --block-spef $(CHECK_SLICE_SPEF)
