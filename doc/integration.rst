@@ -43,7 +43,7 @@ The outline is a 1.6:1 rectangle, about 682 x 427 um. Descriptor, label and rand
 Power
 -----
 
-The cluster's grid rises to M9 and is fed from bumps at a 50 um pitch, with VDD and VSS alternating by column, and none over the keep-out. The feed points are listed in ``signoff/gce_cluster.bumps.toml``. The static IR budget of 3% at 1.25 times the power-virus power is shared out: 0.6% inside a slice and 1.2% in the cluster grid, so the chip's grid above the bumps is not part of this budget.
+The cluster's grid rises to M9 and is fed from 104 bumps at a 50 um pitch, in a checkerboard of VDD and VSS, and none over the keep-out. The feed points are listed in ``signoff/gce_cluster.bumps.toml``. The static IR budget of 3% at 1.25 times the power-virus power is shared out: 0.6% inside a slice and 1.2% in the cluster grid, so the chip's grid above the bumps is not part of this budget.
 
 Clocks and resets
 -----------------

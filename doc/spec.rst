@@ -265,7 +265,9 @@ The west end of the spine holds descriptor steering, INPUT pairing and random bi
 Power grid
 ----------
 
-Each slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has its own M1, M2, M5 and M6 grid in the spine, M7 straps over the whole cluster that land on the slices' M6 pins, and M8 and M9 straps fed by bumps at a 50 um pitch with VDD and VSS alternating. The grid around the keep-out and its missing bump is reinforced on M7 to M9.
+Each slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has its own M1, M2, M5 and M6 grid in the spine, and M7 straps over the whole cluster that land on the slices' M6 pins, one pair every 5.4 um to match the slices' M6 pitch. M8 and M9 carry power alone, so they are dense meshes: M8 straps 2 um wide (the layer's widest) in pairs at a 6 um pitch, and M9 straps 4 um wide in pairs at a 12.5 um pitch.
+
+The bumps sit at a 50 um pitch in a checkerboard of VDD and VSS, 52 of each, centred on the keep-out so that none lies above it. Every bump column therefore carries both nets, and no point of the cluster is more than about 50 um from a bump of either net. Under each column a VDD strap runs west of the centre line and a VSS strap east of it, so every pad covers one whole M9 strap of its own net. The keep-out cuts M1 to M7 only, and the M8 and M9 meshes carry the current past it.
 
 The static IR limit is 3% of the supply at 1.25 times the power-virus power, so 2.4% at the workload's own power, and 2% at every clock buffer and clock gate, so 1.6%. The drops of the two levels add. The cluster grid keeps 1.2% and the slice 0.6%, which meets 2.4% anywhere, and the project's own script holds the sum at every clock cell to 1.6%. For IR each SRAM counts exactly 3 mW, read every cycle. The kit's SRAM Liberty already charges about 3 mW of clock power, so the power analysis reads a run-time copy of it without its power groups and adds the 3 mW.
 

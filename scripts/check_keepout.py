@@ -104,21 +104,35 @@ def check_shapes(box, def_path, lefs, failures):
 
 
 # Check the bump array
+# A bump's pin lies on its net's M9 strap under the pad, off the pad's centre line, so a column is the group of pins
+# within one pad width, and its position is their mean.
 def check_bumps(box, design, settings, failures):
     pitch = float(settings["bump_pitch"])
-    bumps = {}
+    pad = float(settings["bump_pad"])
+    pins = []
     for pin in design["pins"]:
         if pin["layer"] != "M9" or pin["net"] not in ("VDD", "VSS"):
             continue
         x1, y1, x2, y2 = pin["box"]
-        bumps[(round((x1 + x2) / 2, 3), round((y1 + y2) / 2, 3))] = pin["net"]
-        if overlap(pin["box"], box):
-            failures.append(f"a {pin['net']} bump at ({(x1 + x2) / 2:.3f}, {(y1 + y2) / 2:.3f}) lies above the keep-out")
-    step(f"{len(bumps)} bumps, {sum(net == 'VDD' for net in bumps.values())} VDD and "
-         f"{sum(net == 'VSS' for net in bumps.values())} VSS")
-    if not bumps:
+        pins.append(((x1 + x2) / 2, round((y1 + y2) / 2, 3), pin["net"]))
+    step(f"{len(pins)} bumps, {sum(net == 'VDD' for _, _, net in pins)} VDD and "
+         f"{sum(net == 'VSS' for _, _, net in pins)} VSS")
+    if not pins:
         failures.append("the DEF has no bumps")
         return
+    groups = []
+    for x, y, net in sorted(pins):
+        if groups and x - groups[-1][0][0] < pad:
+            groups[-1].append((x, y, net))
+        else:
+            groups.append([(x, y, net)])
+    bumps = {}
+    for group in groups:
+        column = round(sum(x for x, _, _ in group) / len(group), 3)
+        for _, y, net in group:
+            if (column, y) in bumps:
+                failures.append(f"two bumps share the pad at ({column:g}, {y:g})")
+            bumps[(column, y)] = net
     columns = sorted({x for x, _ in bumps})
     rows = sorted({y for _, y in bumps})
     for name, values in (("column", columns), ("row", rows)):
@@ -126,19 +140,30 @@ def check_bumps(box, design, settings, failures):
         step(f"{len(values)} bump {name}s, spaced {', '.join(f'{gap:g}' for gap in sorted(gaps))} um")
         if any(abs(gap - pitch) > 1e-3 for gap in gaps):
             failures.append(f"bump {name}s are not at a {pitch:g} um pitch")
+    half_pad = pad / 2
+    for (x, y), net in sorted(bumps.items()):
+        if overlap((x - half_pad, y - half_pad, x + half_pad, y + half_pad), box):
+            failures.append(f"a {net} bump at ({x:.3f}, {y:.3f}) lies above the keep-out")
     missing = [(x, y) for x in columns for y in rows if (x, y) not in bumps]
     for x, y in missing:
         step(f"no bump at ({x:g}, {y:g})")
         half = pitch / 2
         if not overlap((x - half, y - half, x + half, y + half), box):
             failures.append(f"the array misses a bump at ({x:g}, {y:g}), away from the keep-out")
-    # Each column carries one net over its M9 straps, so the nets alternate from column to column.
-    same = sum(1 for (x, y), net in bumps.items()
-               if bumps.get((round(x + pitch, 3), y)) == net)
-    mixed = [x for x in columns if len({net for (other, _), net in bumps.items() if other == x}) > 1]
-    step(f"{same} neighbouring bump pairs along a row share a net, {len(mixed)} columns mix nets")
-    if same or mixed:
-        failures.append(f"VDD and VSS bumps do not alternate ({same} pairs share a net, {len(mixed)} columns mix nets)")
+    # Check that the nets alternate along every row and every column
+    same = 0
+    for index, x in enumerate(columns):
+        for row, y in enumerate(rows):
+            net = bumps.get((x, y))
+            if net is None:
+                continue
+            if index + 1 < len(columns) and bumps.get((columns[index + 1], y)) == net:
+                same += 1
+            if row + 1 < len(rows) and bumps.get((x, rows[row + 1])) == net:
+                same += 1
+    step(f"{same} neighbouring bump pairs share a net")
+    if same:
+        failures.append(f"VDD and VSS bumps do not alternate ({same} neighbouring pairs share a net)")
 
 
 def main():
@@ -152,7 +177,7 @@ def main():
     def body():
         failures = []
         settings = read_settings(options.settings)
-        for key in ("keepout_size", "keepout_layers", "bump_pitch", "slice_master"):
+        for key in ("keepout_size", "keepout_layers", "bump_pitch", "bump_pad", "slice_master"):
             if key not in settings:
                 raise CheckFailure(f"{options.settings} sets no {key}")
         macros = read_lefs(options.lef)

@@ -58,10 +58,10 @@ endef
 
 .PHONY: layout-checks layout-faults slvt-share utilization flat-timing skew ir-clock keepout sram-power \
   exchange-latency slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  sram-power-fault exchange-latency-fault
+  bumps-fault sram-power-fault exchange-latency-fault
 layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency
 layout-faults: slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  sram-power-fault exchange-latency-fault
+  bumps-fault sram-power-fault exchange-latency-fault
 
 # SLVT share by level
 SLVT_SHARE = python3 scripts/check_slvt_share.py --lef $(CHECK_CELL_LEFS) --copies 8 --limit-pct 28
@@ -147,6 +147,11 @@ keepout-fault:
 	$(call plant_fault,keepout,python3 scripts/doctor_keepout.py $(CHECK_CLUSTER_DEF) $(CHECK_FLOORPLAN) \
 	  $(LAYOUT_FAULTS)/cluster_keepout.def)
 	$(call expect_fault,keepout,$(KEEPOUT) --def $(LAYOUT_FAULTS)/cluster_keepout.def --floorplan $(CHECK_FLOORPLAN),overlap the keep-out)
+
+# Give the first VDD bump to VSS, on the VSS strap under the same pad
+bumps-fault:
+	$(call plant_fault,bumps,python3 scripts/doctor_bumps.py $(CHECK_CLUSTER_DEF) $(LAYOUT_FAULTS)/cluster_bumps.def 6.25)
+	$(call expect_fault,bumps,$(KEEPOUT) --def $(LAYOUT_FAULTS)/cluster_bumps.def --floorplan $(CHECK_FLOORPLAN),do not alternate)
 
 # Power of the label banks in the sign-off's table
 SRAM_POWER = python3 scripts/check_sram_power.py --config signoff/gce_slice.toml --def $(CHECK_SLICE_DEF) \

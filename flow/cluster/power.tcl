@@ -30,48 +30,34 @@ set bump_rows {}
 for {set y $first_y} {$y <= $die_height - $reach} {set y [expr {$y + $bump_pitch}]} { lappend bump_rows $y }
 
 # Define the cluster grid
+# Offsets give the centre line of the first strap; the second net follows at width plus spacing.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_strap_pitch -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width $m7_strap_width -spacing 0.8 -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid cluster -layer M8 -width $upper_strap_width -spacing 1.6 -pitch $m8_strap_pitch -offset 2.0
+add_pdn_stripe -grid cluster -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch \
+  -offset [expr {$m8_strap_width / 2}]
 
-# Run M9 straps under the bump columns
-# Columns alternate between VDD and VSS, and each carries three straps under its pad.
-set double_pitch [expr {2 * $bump_pitch}]
-foreach offset $bump_strap_offsets {
-  set vdd_x [expr {[lindex $bump_columns 0] + $offset - $upper_strap_width / 2}]
-  set vss_x [expr {[lindex $bump_columns 1] + $offset - $upper_strap_width / 2}]
-  add_pdn_stripe -grid cluster -layer M9 -nets VDD -width $upper_strap_width -pitch $double_pitch -offset $vdd_x
-  add_pdn_stripe -grid cluster -layer M9 -nets VSS -width $upper_strap_width -pitch $double_pitch -offset $vss_x
-}
-
-# Reinforce around the keep-out
-# The keep-out cuts the M1 to M7 grid, so wide M7 pairs flank it east and west, wide M8 pairs run past it north and
-# south, and an M9 pair stands beside it, to carry the current that goes round it.
-set gap 1.5
-set pair [expr {2 * $reinforce_width + 1.0}]
-foreach x [list [expr {$keepout_x1 - $gap - $pair}] [expr {$keepout_x2 + $gap}]] {
-  add_pdn_stripe -grid cluster -layer M7 -width $reinforce_width -spacing 1.0 -pitch [expr {2 * $pair}] -offset $x \
-    -number_of_straps 1
-  add_pdn_stripe -grid cluster -layer M9 -width $reinforce_width -spacing 1.0 -pitch [expr {2 * $pair}] -offset $x \
-    -number_of_straps 1
-}
-foreach y [list [expr {$keepout_y1 - $gap - $pair}] [expr {$keepout_y2 + $gap}]] {
-  add_pdn_stripe -grid cluster -layer M8 -width $reinforce_width -spacing 1.0 -pitch [expr {2 * $pair}] -offset $y \
-    -number_of_straps 1
-}
+# Run the M9 mesh under the bump columns
+# The bumps form a checkerboard, so every column carries both nets. Each column has a VDD strap west of its centre
+# line and a VSS strap east of it, and every bump pad covers one whole strap of its own net.
+set quarter [expr {$m9_strap_pitch / 4}]
+set vdd_x [expr {fmod([lindex $bump_columns 0] - $quarter, $m9_strap_pitch)}]
+set vss_x [expr {fmod([lindex $bump_columns 0] + $quarter, $m9_strap_pitch)}]
+add_pdn_stripe -grid cluster -layer M9 -nets VDD -width $m9_strap_width -pitch $m9_strap_pitch -offset $vdd_x
+add_pdn_stripe -grid cluster -layer M9 -nets VSS -width $m9_strap_width -pitch $m9_strap_pitch -offset $vss_x
 
 # Connect the layers
-# V6 and above need a wider cut pitch than the default arrays for the kit's spacing rules.
+# V6 and above need a wider cut pitch than the default arrays for the kit's spacing rules. The wide M8 and M9
+# crossings take a sparse array, which still gives each crossing about 40 cuts.
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch [list $m9_cut_pitch $m9_cut_pitch]
 
 # Land the M7 straps on the slices
 # The spine's M5 and M6 straps stop short of the slices, whose own M6 straps end at their edges.
@@ -108,8 +94,8 @@ foreach net_name {VDD VSS} {
 
 # Place the bumps as M9 pins
 # The grid's own pins at the die edge go first, so that the supply enters at the bumps alone. A bump's pin is drawn
-# on the strap at its centre, since the pad itself is the package's and the router takes a pin without metal for a
-# fault.
+# on its net's strap under the pad, since the pad itself is the package's and the router takes a pin without metal
+# for a fault.
 set bumps 0
 set dropped 0
 foreach net_name {VDD VSS} {
@@ -126,26 +112,29 @@ foreach net_name {VDD VSS} {
 set half [expr {$bump_pad / 2}]
 set column 0
 foreach x $bump_columns {
-  set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
+  set row 0
   foreach y $bump_rows {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    incr row
     if {$x + $half > $keepout_x1 && $x - $half < $keepout_x2 && $y + $half > $keepout_y1 && $y - $half < $keepout_y2} {
       incr dropped
       continue
     }
-    set centre {}
+    set under {}
     foreach strap $straps($net_name) {
       lassign $strap x1 y1 x2 y2
-      if {$x1 >= $x + $half || $x2 <= $x - $half || $y1 > $y - $half || $y2 < $y + $half} continue
-      lappend sources($net_name) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] $y]
-      if {$x1 <= $x && $x2 >= $x} {
-        set centre $strap
+      if {$x1 < $x - $half || $x2 > $x + $half || $y1 > $y - $half || $y2 < $y + $half} continue
+      lappend under $strap
+      foreach step {-1 0 1} {
+        lappend sources($net_name) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] [expr {$y + $step * $feed_step}]]
       }
     }
-    if {$centre eq ""} {
-      error "the $net_name bump at [format {%.3f %.3f} $x $y] um has no M9 strap of its net at its centre"
+    if {$under eq ""} {
+      error "the $net_name bump at [format {%.3f %.3f} $x $y] um covers no whole M9 strap of its net"
     }
+    set strap [lindex $under 0]
     set pin [odb::dbBPin_create [$block findBTerm $net_name]]
-    odb::dbBox_create $pin $m9 [dbu [lindex $centre 0]] [dbu [expr {$y - $half}]] [dbu [lindex $centre 2]] [dbu [expr {$y + $half}]]
+    odb::dbBox_create $pin $m9 [dbu [lindex $strap 0]] [dbu [expr {$y - $half}]] [dbu [lindex $strap 2]] [dbu [expr {$y + $half}]]
     $pin setPlacementStatus FIRM
     incr bumps
   }
@@ -154,7 +143,8 @@ foreach x $bump_columns {
 puts "Placed $bumps bumps at [format %.1f $bump_pitch] um, dropped $dropped over the keep-out"
 
 # Record the feed points for sign-off
-# A bump feeds the M9 straps under its pad, so each strap gets a point on its centre line at the bump's height.
+# A bump feeds the M9 strap under its pad along the pad's length, so the strap gets three points on its centre line,
+# at the bump's height and a feed step above and below it.
 set report [open $reports/bump_sources.toml w]
 puts $report "# Generated by make bumps-cluster from the cluster's power grid: each bump's feed points on the M9 straps under it"
 puts $report {[power]}

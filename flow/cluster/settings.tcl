@@ -50,13 +50,16 @@ set pin_spacing 0.64
 set rail_pitch 0.54
 set spine_strap_pitch 5.4
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
-set upper_strap_width 1.6
-set m8_strap_pitch 10.0
+set m7_strap_pitch 5.4
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m9_strap_width 4.0
+set m9_strap_pitch 12.5
+set m9_cut_pitch 0.5
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_strap_offsets {-5.0 0.0 5.0}
-set reinforce_width 2.0
+set feed_step 5.0
 set slice_halo 0.5
 
 # Placement
