@@ -152,6 +152,44 @@ $(CLUSTER_BUILD)/final.png: $(CLUSTER_BUILD)/9_final.odb $(CLUSTER_SCRIPTS)/pict
 	  timeout 900 openroad -no_splash -threads $(CLUSTER_THREADS) -exit $(CLUSTER_SCRIPTS)/picture.tcl \
 	  > $(CLUSTER_BUILD)/logs/picture_final.log 2>&1
 
+# Hand-off views: an abstract and a timing view a corner
+# As at the slice, each corner has a session of its own, reads the slices' view of that corner, and the constraints
+# lose their port drivers.
+CLUSTER_VIEWS = $(CLUSTER_BUILD)/views
+CLUSTER_SLICE_TYPICAL_LIB ?= $(BUILD)/gce_slice/views/gce_slice_tt.lib
+CLUSTER_VIEW_NAMES = $(addprefix $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_,ss.lib tt.lib ff.lib) $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef
+
+# The views take the functional mode, whose file sources the shared constraints, so both are joined into one.
+CLUSTER_VIEW_SDC = constraints/gce_cluster_func.sdc
+$(CLUSTER_VIEWS)/views.sig: flow/views.tcl $(CLUSTER_VIEW_SDC) $(CLUSTER_SYNTH_SDC) $(CLUSTER_BUILD)/9_final.odb \
+  $(CLUSTER_SLICE_LIB) $(CLUSTER_SLICE_TYPICAL_LIB) $(CLUSTER_SLICE_FAST_LIB) FORCE
+	$(call signature,$(CLUSTER_ROUTE_SETTINGS) $(TYPICAL_LIB_FILES))
+
+$(CLUSTER_VIEWS)/views.sdc: $(CLUSTER_VIEWS)/views.sig
+	{ grep -v -e '^source .*gce_cluster.sdc' $(CLUSTER_VIEW_SDC); grep -v '^set_driving_cell' $(CLUSTER_SYNTH_SDC); } > $@
+
+# $(1) corner, $(2) cell libraries, $(3) the slices' view, $(4) the abstract to write
+define cluster_view
+	@echo "view $(1) started"
+	@VIEW_LIB_FILES="$(2)" VIEW_NAME=$(CLUSTER_TOP)_$(1) VIEW_OUT=$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(1) VIEW_LEF=$(4) \
+	VIEW_TOP=$(CLUSTER_TOP) VIEW_MACRO_LEFS="$(CLUSTER_SLICE_LEF)" VIEW_MACRO_LIBS="$(3)" \
+	VIEW_SDC=$(CLUSTER_VIEWS)/views.sdc VIEW_SPEF=$(CLUSTER_BUILD)/9_final.spef STAGE_INPUT=$(CLUSTER_BUILD)/9_final.odb \
+	$(PNR) $(PNR_LOG) $(CLUSTER_VIEWS)/$(1).log flow/views.tcl > /dev/null || { tail -5 $(CLUSTER_VIEWS)/$(1).log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(CLUSTER_VIEWS)/$(1).log; then echo "view $(1): a constraint matches nothing"; exit 1; fi
+endef
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_ss.lib: $(CLUSTER_VIEWS)/views.sdc
+	$(call cluster_view,ss,$(SLOW_LIB_FILES),$(CLUSTER_SLICE_LIB))
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_tt.lib $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef &: $(CLUSTER_VIEWS)/views.sdc
+	$(call cluster_view,tt,$(TYPICAL_LIB_FILES),$(CLUSTER_SLICE_TYPICAL_LIB),$(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef)
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_ff.lib: $(CLUSTER_VIEWS)/views.sdc
+	$(call cluster_view,ff,$(FAST_LIB_FILES),$(CLUSTER_SLICE_FAST_LIB))
+
+.PHONY: views-cluster
+views-cluster: $(CLUSTER_VIEW_NAMES)
+
 # Supply feed points for sign-off
 # The power stage writes the bumps' feed points, and the file that the sign-off configuration includes takes them.
 # That file is committed, so it is rewritten only when a point moves.

@@ -162,7 +162,7 @@ $(SLICE_BUILD)/9_final.gds: $(SLICE_BUILD)/gds.sig
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_VIEW_NAMES = $(addprefix $(SLICE_VIEWS)/$(SLICE_TOP)_,ss.lib tt.lib ff.lib) $(SLICE_VIEWS)/$(SLICE_TOP).lef
 
-$(SLICE_VIEWS)/views.sig: flow/slice/views.tcl $(SLICE_SDC) $(SLICE_BUILD)/9_final.odb FORCE
+$(SLICE_VIEWS)/views.sig: flow/views.tcl $(SLICE_SDC) $(SLICE_BUILD)/9_final.odb FORCE
 	$(call signature,$(SLICE_ROUTE_SETTINGS) $(TYPICAL_LIB_FILES))
 
 $(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/views.sig
@@ -171,8 +171,9 @@ $(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/views.sig
 define slice_view
 	@echo "view $(1) started"
 	@VIEW_LIB_FILES="$(2)" VIEW_NAME=$(SLICE_TOP)_$(1) VIEW_OUT=$(SLICE_VIEWS)/$(SLICE_TOP)_$(1) VIEW_LEF=$(3) \
+	VIEW_TOP=$(SLICE_TOP) VIEW_MACRO_LEFS="$(MACRO_LEFS)" VIEW_MACRO_LIBS="$(MACRO_LIB_FILES)" \
 	VIEW_SDC=$(SLICE_VIEWS)/views.sdc VIEW_SPEF=$(SLICE_BUILD)/9_final.spef STAGE_INPUT=$(SLICE_BUILD)/9_final.odb \
-	$(PNR) $(PNR_LOG) $(SLICE_VIEWS)/$(1).log flow/slice/views.tcl > /dev/null || { tail -5 $(SLICE_VIEWS)/$(1).log; exit 1; }
+	$(PNR) $(PNR_LOG) $(SLICE_VIEWS)/$(1).log flow/views.tcl > /dev/null || { tail -5 $(SLICE_VIEWS)/$(1).log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(SLICE_VIEWS)/$(1).log; then echo "view $(1): a constraint matches nothing"; exit 1; fi
 endef
 

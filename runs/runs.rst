@@ -98,7 +98,7 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 378.4 mW, IR 1.83% VDD and 2.62% VSS (share 1.2%)
    * - ``r09_cluster_grid``
      - cluster
-     - (this commit's parent)
+     - a13f979
      - GDS-ready routing, power and IR
      - +50.9 (flow)
      - 0
