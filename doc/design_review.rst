@@ -36,13 +36,13 @@ The plan was reviewed against the requirements before design work, by reading al
      - serious
      - The specification states the bound of about a third. The workload reaches it and prints its bank occupancy, and every SRAM counts 3 mW for IR.
      - bench run ``test=workload`` (figure ``bank_occupancy_pct``), power report of each SRAM
-     - bench part passed: 12.7% bank occupancy measured; the power report has not run
+     - passed: 12.7% bank occupancy measured, and ``make sram-power`` finds every SRAM at 3.0000 mW in the slice's power report (``r07_slice_whole``)
    * - R5
      - The exchange misses seven cycles if one leg needs a repeater register.
      - minor
      - Both legs get the register if needed, and the destination wakes the window from its ``xin`` register.
      - bench run ``test=latency``, SS timing of both legs
-     - passed: the bench measures 4 to 6 cycles, and the routed cluster meets setup at SS (+105.7 ps) on every leg
+     - passed: the bench measures 4 to 6 cycles, and flat timing of both levels at SS leaves at least 123.5 ps on every leg, 6 cycles to the first read (``r09_cluster_grid``)
    * - R6
      - A reset of one domain alone leaves the offset or the handshake wrong.
      - serious
@@ -54,7 +54,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - serious
      - The cluster keeps 1.2% and the slice 0.6%, and the project's own script holds the clock cells' sum over both levels to 1.6% at the workload's power.
      - IR run of each level, clock-cell IR script
-     - part run: the slice's static drop is 0.49% against its 0.6% share; the cluster's IR and the clock-cell script have not run
+     - passed: slice 0.49% (VDD) and 0.58% (VSS) against 0.6%, cluster 0.99% and 0.94% against 1.2%, and at the slices' clock cells 1.483% and 1.458% against 1.6% (``r09_cluster_grid``)
    * - R8
      - The floorplan does not fit its outline, and the spine's traffic was undercounted.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - serious
      - A slice port reaches its flip-flop within 35% of the period, the top has 65%, and a top leg over about 300 um gets a pipeline register.
      - placed cluster timing at SS on the command bus, exchange and record legs
-     - passed: placed cluster timing at SS -40.2 ps (within 5% of the period), routed +105.7 ps
+     - passed: placed cluster timing at SS -40.2 ps (within 5% of the period), routed and flat across both levels +44.5 ps (``r09_cluster_grid``)
    * - R10
      - The top's scan chains are too long for two chains.
      - minor
