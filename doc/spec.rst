@@ -256,7 +256,23 @@ The cluster is a 1.6:1 rectangle made of two rows of four slices with the spine 
 * cluster width 4w + 3 x 12 um channels + 2 x 5 um margins
 * cluster height 2h + a 72 um spine + 2 x 5 um margins
 
-The first slice synthesis gives 6,932 um2 of cells and 5,618 um2 of SRAMs, so a core of 26,145 um2 at 48%. Solving 4w + 46 = 1.6 (2h + 82) with a 2.16 um core margin, rounded to the pin and row grids, gives a slice of 159.84 x 172.80 um and a cluster of about 685 x 428 um.
+The first slice synthesis gives 6,932 um2 of cells and 5,618 um2 of SRAMs, so a core of 26,145 um2 at 48%. Solving 4w + 46 = 1.6 (2h + 82) with a 2.16 um core margin, rounded to the pin and row grids, gives the outlines below. The slice flow's floorplan stage builds exactly these (run ``r07_slice_whole``), with the cells and SRAMs at 47.8% of the slice's core, and the cluster's floorplan stage builds the die on them (run ``r09_cluster_grid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Core (um)
+   * - slice
+     - 158.976 x 172.260
+     - 27,385
+     - 154.656 x 167.940 (25,973 um2)
+   * - cluster
+     - 681.912 x 426.870 (1.597:1)
+     - 291,088
+     - the whole die, with the spine from y = 177.39 to 249.48 um
 
 Slices 0 to 3 form the south row from west to east and 4 to 7 the north row, mirrored about the x axis so that every slice's pins face the spine. Inside a slice the four SRAMs sit in a row along the far edge, each with a 10 um routing channel on its pin side, and the two engines sit in a band beside the spine edge. Label prep lies between banks and engines, and issue, assembly and the ports along the spine edge, where all signal pins are.
 
