@@ -45,5 +45,49 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own reset synchronizer"
 
+# The status flags cross one by one, since each is a level read on its own
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_status"]
+reason = "STATUS bits, each an independent level flag with its own two-stage synchronizer"
+
+# Configuration handshake: request, acknowledge and the written flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.request", "u_cdc_handshake.acknowledge", "u_cdc_handshake.dirty"]
+reason = "four-phase handshake of the configuration transfer, each signal through a two-stage synchronizer"
+
+# Admission hold from the control register
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.hold"]
+reason = "a level set by software, through a two-stage synchronizer"
+
+# Configuration words held for the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.holding_offset", "u_cdc_handshake.holding_tweak"]
+to = ["u_cdc_handshake.config_high", "u_cdc_handshake.config_tweak"]
+reason = "the fabric's holding register is stable from before the request rises until the acknowledge falls, and the core loads it when its synchronized request rises"
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS bit 0 only tells sequential from non-sequential transfers, and a transfer is taken on bit 1"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]",
+  "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+  "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]",
+  "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]",
+  "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+  "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]",
+  "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]",
+]
+reason = "descriptor bits 127:76 are reserved and ignored"
+
 [power]
 workload = "test=workload,seed=11"
