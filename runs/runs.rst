@@ -106,3 +106,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0 router
      - 378.8 mW, IR 0.99% VDD and 0.94% VSS (share 1.2%)
+   * - ``r10_slice_pass``
+     - slice
+     - 27af859
+     - whole sign-off run, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,271
