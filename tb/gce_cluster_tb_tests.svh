@@ -163,6 +163,74 @@
     color_ready_pct = 10;
     random_stream(200, "full masks, slow colors");
     expect_idle("after exchange traffic");
+
+    exchange_backlog();
+    expect_idle("after the exchange backlog");
+  endtask
+
+  // A slice sends labels while seven sources meet at one destination, so that its exchange output waits
+  task automatic exchange_backlog();
+    int sources [SLICES];
+    int written [SLICES][$];
+    int meet;
+    int common;
+    int address;
+    int destination;
+
+    // Sources in every slice
+    rec_ready_pct = 100;
+    color_ready_pct = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      sources[s] = 48 + s;
+      gen_input(sources[s], 8'hFF);
+    end
+    for (int k = 0; k < 6; k++) begin
+      gen_input(568 + k, 8'hFF);
+    end
+    drain();
+
+    address = 256;
+    for (int talker = 0; talker < SLICES; talker++) begin
+      meet = (talker + SLICES - 1) % SLICES;
+      common = 128 + talker;
+
+      // A first label moves the meeting slice's round-robin pointer past the talker, which then goes last
+      send(make_gate(OP_NOT, talker, sources[talker], 0, address, 8'd1 << meet, next_gate()));
+      written[meet].push_back(address);
+      address++;
+      drain();
+
+      // Common label from an AND gate, which every gate below waits for
+      send(make_gate(OP_AND, meet, sources[meet], sources[talker], common, 8'hFF & ~(8'd1 << meet), next_gate()));
+
+      // One label from each of six slices to the meeting slice
+      for (int k = 1; k < SLICES - 1; k++) begin
+        send(make_gate(OP_NOT, (talker + k) % SLICES, common, 0, address, 8'd1 << meet, next_gate()));
+        written[meet].push_back(address);
+        address++;
+      end
+
+      // Six labels from the talker, the first to the meeting slice
+      for (int k = 0; k < 6; k++) begin
+        destination = (k == 0) ? meet : (talker + k) % SLICES;
+        send(make_gate(OP_XOR, talker, common, 568 + k, address, 8'd1 << destination, next_gate()));
+        written[destination].push_back(address);
+        address++;
+      end
+      drain();
+    end
+
+    // Fold each slice's labels into one AND record
+    for (int s = 0; s < SLICES; s++) begin
+      send(make_gate(OP_NOT, s, sources[s], 0, 1000 + s, 8'd1 << s, next_gate()));
+      foreach (written[s][i]) begin
+        send(make_gate(OP_XOR, s, 1000 + s, written[s][i], 1000 + s, 8'd1 << s, next_gate()));
+      end
+      send(make_gate(OP_AND, s, 1000 + s, sources[s], 1010, 8'h00, next_gate()));
+    end
+    drain();
+    $display("exchange backlog: %0d labels sent while seven sources met at one slice, folded and checked",
+             address - 256);
   endtask
 
   // Gate lists from the model, played with their gaps
@@ -1045,6 +1113,64 @@
       end
     end
     expect_idle("after latency pairs");
+
+    for (int s = 0; s < SLICES; s++) begin
+      operand_latency(s);
+    end
+    expect_idle("after operand latencies");
+  endtask
+
+  // Latency follows the reads a gate makes. NOT and OUTPUT never read wire_b, one address is read once, and two
+  // addresses in one bank are read in consecutive cycles.
+  task automatic operand_latency(int here);
+    int source;
+    int neighbor;
+    int other;
+    int output_far;
+    int output_near;
+    int not_far;
+    int not_near;
+    int xor_far;
+    int xor_once;
+    int xor_near;
+    descriptor_t none;
+
+    source = 384 + here;
+    neighbor = 392 + here;
+    other = 640 + here;
+    gen_input(source, 8'd1 << here);
+    gen_input(neighbor, 8'd1 << here);
+    gen_input(other, 8'd1 << here);
+    drain();
+    none = make_gate(OP_INPUT, 0, 0, 0, 0, 0, 0);
+
+    // Time each gate alone
+    timed_pair(make_gate(OP_OUTPUT, here, source, other, 0, 0, next_gate()), none, output_far);
+    timed_pair(make_gate(OP_OUTPUT, here, source, neighbor, 0, 0, next_gate()), none, output_near);
+    timed_pair(make_gate(OP_NOT, here, source, other, 768 + here, 8'd1 << here, next_gate()),
+               make_gate(OP_OUTPUT, here, 768 + here, 0, 0, 0, next_gate()), not_far);
+    timed_pair(make_gate(OP_NOT, here, source, neighbor, 776 + here, 8'd1 << here, next_gate()),
+               make_gate(OP_OUTPUT, here, 776 + here, 0, 0, 0, next_gate()), not_near);
+    timed_pair(make_gate(OP_XOR, here, source, other, 784 + here, 8'd1 << here, next_gate()),
+               make_gate(OP_OUTPUT, here, 784 + here, 0, 0, 0, next_gate()), xor_far);
+    timed_pair(make_gate(OP_XOR, here, source, source, 792 + here, 8'd1 << here, next_gate()),
+               make_gate(OP_OUTPUT, here, 792 + here, 0, 0, 0, next_gate()), xor_once);
+    timed_pair(make_gate(OP_XOR, here, source, neighbor, 800 + here, 8'd1 << here, next_gate()),
+               make_gate(OP_OUTPUT, here, 800 + here, 0, 0, 0, next_gate()), xor_near);
+    $display("slice %0d: OUTPUT %0d and %0d, NOT pair %0d and %0d, XOR pair %0d, one address %0d, one bank %0d",
+             here, output_far, output_near, not_far, not_near, xor_far, xor_once, xor_near);
+
+    if (output_near != output_far || not_near != not_far) begin
+      error($sformatf("slice %0d: OUTPUT takes %0d or %0d cycles and NOT %0d or %0d by where wire_b lies", here,
+                      output_far, output_near, not_far, not_near));
+    end
+    if (xor_once != xor_far) begin
+      error($sformatf("slice %0d: XOR of one address takes %0d cycles, of two banks %0d", here, xor_once, xor_far));
+    end
+    if (xor_near != xor_far + 1) begin
+      error($sformatf("slice %0d: XOR within one bank takes %0d cycles, expected one more than %0d", here,
+                      xor_near, xor_far));
+    end
   endtask
 
   // Power-virus workload
