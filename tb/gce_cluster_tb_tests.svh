@@ -433,6 +433,44 @@
     unwritten_inputs(sources, 1'b0);
     unwritten_inputs(sources, 1'b1);
     expect_idle("after never-written inputs");
+
+    linked_inputs(sources, 1'b0);
+    linked_inputs(sources, 1'b1);
+    expect_idle("after inputs linked to slow writes");
+  endtask
+
+  // Gates in every window slot wait for a slow write of one input while another write lands in their slice, and
+  // must read the new label once it lands
+  task automatic linked_inputs(int sources [SLICES], bit input_b);
+    int pending;
+
+    // Sources again, since the last core reset made every label unreadable
+    for (int s = 0; s < SLICES; s++) begin
+      gen_input(sources[s], 8'hFF);
+    end
+    drain();
+
+    for (int s = 0; s < SLICES; s++) begin
+      pending = 600 + s;
+
+      // Slow write from an AND gate in the next slice
+      send(make_gate(OP_AND, (s + 1) % SLICES, sources[s], sources[(s + 1) % SLICES], pending, 8'd1 << s,
+                     next_gate()));
+
+      // One reader in every slot
+      for (int slot = 0; slot < 8; slot++) begin
+        if (input_b) begin
+          send(make_gate(OP_AND, s, sources[slot], pending, 1010, 8'h00, next_gate()));
+        end else begin
+          send(make_gate(OP_AND, s, pending, sources[slot], 1010, 8'h00, next_gate()));
+        end
+      end
+
+      // Another write lands first
+      gen_input(620 + s, 8'd1 << s);
+      drain();
+    end
+    $display("linked input %s: %0d readers of slow writes checked", input_b ? "B" : "A", 8 * SLICES);
   endtask
 
   // Every slice gets an equal share of a slow record port
