@@ -19,10 +19,13 @@ ci-units:
 	$(MAKE) unit-hash
 	$(MAKE) unit-slice
 
-# The sign-off command's lock, design, bench and mutants checks at each level
+# The sign-off command's lock, design, bench, mutants and coverage checks at each level
+# Run the levels one after the other, since each run's simulator builds reach about 15 GB at their peak.
+CI_BENCH_CHECKS = lock,design,bench,mutants,coverage
+
 ci-bench: sram-view
-	signoff run signoff/gce_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_cluster_bench
-	signoff run signoff/gce_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_slice_bench
+	signoff run signoff/gce_cluster.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_cluster_bench
+	signoff run signoff/gce_slice.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_slice_bench
 
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view
 ci-early: $(SLICE_BUILD)/5_placed.odb $(CLUSTER_BUILD)/5_placed.odb views-slice
