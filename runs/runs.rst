@@ -116,3 +116,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 8,271
+   * - ``r11_bench_ci``
+     - both
+     - 61966b5
+     - lock, design, bench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     - coverage 100%, mutants 30 of 30 and 19 of 20 at each level
