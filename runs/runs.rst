@@ -126,3 +126,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      -
      -
      - coverage 100%, mutants 30 of 30 and 19 of 20 at each level
+   * - ``r12_cluster_pass``
+     - cluster
+     - 27af859
+     - whole sign-off run, SIGNOFF PASS
+     - +88.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,249 (top's own)
