@@ -292,6 +292,11 @@ Clock tree
 
 Each slice builds its own tree from its ``core_clk`` pin, with the SRAM clock pins on the register tree. The top builds a balanced trunk from ``core_clk`` on the south edge to the eight slice clock pins, and sets the arrival at its own registers to the slices' mean insertion delay from their timing views. Skew is at most 100 ps across the hierarchy, measured flat. ``fab_clk`` has a small tree of its own at the AHB-Lite block.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 27af859, the commit on which both levels passed their whole sign-off runs (``r10_slice_pass`` and ``r12_cluster_pass``). The outlines are fixed with it: the slice at 158.976 x 172.260 um and the cluster at 681.912 x 426.870 um, as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database.
+
 Known limits
 ------------
 

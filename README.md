@@ -4,55 +4,59 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 ![Routed slice](runs/slice_small.png)
 
-The routed slice: the hash engines in the band along the spine edge (top), the four SRAMs in a row on the far edge (bottom), all pins on the spine edge. The routed cluster is in `runs/cluster_routed.png`.
+The routed slice: the hash engines in the band along the spine edge (top), the four SRAMs in a row on the far edge (bottom), all pins on the spine edge. The routed cluster is in `runs/cluster_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
 
-The cluster is **not signed off**. The slice has passed every check of the sign-off command in one whole run, with its power and IR then open only on stale pending rows that are now removed; its run record (`runs/signoff.csv`) so far holds the power figure alone. The cluster is routed to GDS and passes sign-off timing, layout and power, but misses its static IR share (2.62% against 1.2%); its DRC, LVS, gate-level simulation and whole run have not run.
+Both levels are **signed off**: the sign-off command ended SIGNOFF PASS in one whole run on the slice (`runs/r10_slice_pass.rst`) and one on the cluster (`runs/r12_cluster_pass.rst`), in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset pass on the same layouts. The RTL is frozen at commit 27af859 with the outlines below.
 
 ## Targets
 
-Figures come from commit 9d242b2 (layouts) and the bench at a56b473, in the runs named in the last column (records in `runs/`).
+Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, functional mode, slice | slack >= 0 at 941 ps | +21.5 ps | `r03_slice_signoff`, `r07_slice_whole` |
-| Hold at FF, slice | slack >= 0 | +6.0 ps | `r07_slice_whole` |
-| Setup at SS, functional mode, cluster | slack >= 0 | +105.7 ps | `r06_cluster_signoff` |
-| Hold at FF, cluster | slack >= 0 | +6.8 ps | `r06_cluster_signoff` |
-| Shift mode, both levels | slack >= 0 at 10 ns | met (slice); met after the constraint fix (cluster) | `r07_slice_whole`, `r06_cluster_signoff` |
-| Cluster placed timing at SS | within 5% of the period (-47 ps) | -40.2 ps | `r06_cluster_signoff` |
-| Global route overflow | 0 | 0 (slice and cluster) | `r03_slice_signoff`, `r06_cluster_signoff` |
-| Router violations | 0 | 0 (slice and cluster) | same |
-| Clock-pin slew at TT | 60 ps | 37.4 ps (slice), 25.4 ps (cluster) | same |
-| Port registers from the mean clock arrival | 47 ps | 9.2 ps (slice), 10.1 ps (cluster) | same |
-| Clock skew, each level's own registers | 100 ps across the hierarchy | 16.5 ps (slice), 29.3 ps (cluster); flat across the hierarchy not measured | same |
-| SLVT share | 28% of cells | 5.74% over the whole cluster | `r07_slice_whole` |
-| Slice utilization at the floorplan | 48% | 47.8% | `r07_slice_whole` |
-| Static IR, slice | 0.6% | 0.58% | `r07_slice_whole` |
-| Static IR, cluster | 1.2% | 1.83% (VDD), 2.62% (VSS): missed | `r08_cluster_power` |
-| IR at clock cells, both levels | 1.6% | not measured | |
-| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r07_slice_whole` |
-| AND gates per 1,000 cycles | >= 222 | 222.2 | `r05_bench` |
-| Exchange latency | 7 cycles | 4 to 6 cycles | `r05_bench` |
-| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 12.7% | `r05_bench` |
-| Coverage, slice | 90% of lines and branches | 100% and 100% | `r07_slice_whole` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80% (slice), 100% and 95% (cluster) | `r05_bench`, `r07_slice_whole` |
-| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r07_slice_whole` |
-| Slice DRC and LVS | clean | clean | `r07_slice_whole` |
-| Cells, cluster | about 232,000 | 466,036 placed (8 x 51,965 and 50,316) | `r01_engines`, `r06_cluster_signoff` |
+| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +21.5 ps | `r10_slice_pass` |
+| Hold at FF, slice | slack >= 0 | +6.0 ps | `r10_slice_pass` |
+| Setup at SS, both modes, cluster | slack >= 0 | +88.4 ps | `r12_cluster_pass` |
+| Hold at FF, cluster | slack >= 0 | +9.1 ps | `r12_cluster_pass` |
+| Flat timing across both levels | slack >= 0 | setup +44.5 ps at SS, hold +6.1 ps at FF | `r09_cluster_grid` |
+| Clock skew across the hierarchy | 100 ps | 35.6 ps at SS over 87,754 registers | `r09_cluster_grid` |
+| Clock-pin slew | 60 ps | 37.4 ps (slice), 23.7 ps (cluster) | `r10_slice_pass`, `r12_cluster_pass` |
+| Static IR, slice | 0.6% | 0.49% (VDD), 0.58% (VSS) | `r10_slice_pass` |
+| Static IR, cluster | 1.2% | 0.99% (VDD), 0.94% (VSS) | `r12_cluster_pass` |
+| Static IR at clock cells, both levels | 1.6% | 1.483% (VDD), 1.458% (VSS) | `r09_cluster_grid` |
+| Power at the workload | | 45.1 mW a slice, 378.8 mW the cluster | `r10_slice_pass`, `r12_cluster_pass` |
+| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r10_slice_pass` |
+| SLVT share | 28% of cells | 5.86% over the whole cluster | `r09_cluster_grid` |
+| Slice utilization at the floorplan | 48% | 47.8% | `r10_slice_pass` |
+| Global route overflow, router violations | 0 | 0 at both levels | `r09_cluster_grid`, `r10_slice_pass` |
+| DRC and LVS | clean | clean at both levels | `r10_slice_pass`, `r12_cluster_pass` |
+| AND gates per 1,000 cycles | >= 222 | 222.2 | `r12_cluster_pass` |
+| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r12_cluster_pass`, `r09_cluster_grid` |
+| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 12.7% | `r12_cluster_pass` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r11_bench_ci` |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `r11_bench_ci` |
+| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r12_cluster_pass` |
+| Outline | 1.6:1 | slice 158.976 x 172.260 um, cluster 681.912 x 426.870 um (1.597:1) | `r09_cluster_grid` |
+| Cells, cluster | about 232,000 | 466,317 placed (8 x 51,965 and 50,597) | `r01_engines`, `r09_cluster_grid` |
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the reference model (`model/`), the full RTL at full size (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the slice from RTL to GDS and hand-off views with every sign-off check passing, the cluster from RTL to GDS with sign-off timing, layout and power passing.
+Closed: the specification, interface and review table (`doc/`), the reference model (`model/`), the full RTL, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), both levels from RTL to GDS with their hand-off views (`make handoff`), a whole SIGNOFF PASS at each level, the project's own checks, and coverage and mutants in CI.
 
-Open: the cluster's static IR (2.62% against its 1.2% share, `runs/r08_cluster_power.rst`), the rest of the slice's run record in `runs/signoff.csv`, the cluster's whole sign-off run (DRC, LVS, IR, gate-level simulation, coverage and the levels check), flat timing and skew across the hierarchy, IR at the clock cells, coverage in CI, RTL freeze, the cluster's own LEF and Liberty views. Every open sign-off item stands in `signoff/pending` with its figure.
+Open, and written down where they belong:
 
-The cluster holds about twice the plan's 232,000 cells. One engine a slice would bring it nearer, but would halve the AND rate below the locked goal of 222, so the slices keep two engines (`runs/r01_engines.rst`).
+* The cluster holds about twice the plan's 232,000 cells. One engine a slice would bring it nearer, but would halve the AND rate below the locked goal of 222, so the slices keep two engines (`runs/r01_engines.rst`).
+* Each level has six scan chains, not the plan's four, because four cannot hold about 9,800 flip-flops under 2,000 each (review item 3.4).
+* Known limits of the function (parking entries bound the rate for wide masks, one random bit serves both dicing coefficients, a flood of INPUT labels to one bank can hold off a read) are in the specification's Known limits and three-halves sections.
+* Two mutants survive, neither visible at the ports: slice 104 in the hash scheduler and, at the cluster, 98 in slice 5's bank-3 read request (`runs/r11_bench_ci.rst`).
+* `make ci` takes longer than its 20-minute aim, since the bench step with mutants and coverage takes about 17 minutes of it (`runs/r11_bench_ci.rst`).
+* The layout scripts of the two levels repeat a few near-identical stretches (route, finish, GDS merge) that could be shared.
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design and bench checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check.
 
-Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make signoff` (every level to GDS and the sign-off command).
+Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and SDC in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; about an hour and a half).
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off; its configurations are `signoff/gce_slice.toml` and `signoff/gce_cluster.toml`, with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
