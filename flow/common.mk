@@ -2,6 +2,8 @@
 
 THREADS ?= 8
 BUILD ?= build
+# The flow scripts' platform, where the machine keeps it unless the environment says otherwise
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
