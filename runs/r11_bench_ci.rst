@@ -25,7 +25,7 @@ The CI's bench step now runs ``signoff run ... --only lock,design,bench,mutants,
      - 19 of 20
      - 300 s
 
-No code needed an exclusion. Each level's run peaked at about 15 GB, so they do not run side by side. The step takes about 17 minutes, so ``make ci`` now runs past its 20-minute aim.
+No code needed an exclusion. Each level's run peaked at about 15 GB, so they do not run side by side. The two runs took about 17 minutes together on their own. A clean clone of commit cbdbf94 ran the whole of ``.ci/run`` with an empty home folder in 20.6 minutes, just over the 20-minute aim, and ended ``ci: 8 passed, 0 failed``.
 
 Three checks were added to the bench, each from the specification:
 
