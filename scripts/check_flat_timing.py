@@ -33,8 +33,7 @@ def modes(config):
 
 def inputs_of(options):
     sdcs = [path for sdc in modes(options.config).values() for path in sdc]
-    return [options.top_netlist, options.top_spef, options.block_netlist, options.block_spef, options.config, SCRIPT,
-            *sdcs]
+    return [options.top_netlist, options.top_spef, options.block_netlist, options.block_spef, SCRIPT, *sdcs]
 
 
 # Fingerprint the inputs by content, so that a rebuild with equal results reuses the sessions
@@ -48,6 +47,11 @@ def stamp(paths, timer):
         digests[path] = digest.hexdigest()
     digests["timer"] = timer
     return digests
+
+
+# Fingerprint the modes, the only part of the configuration that the sessions read
+def mode_stamp(options):
+    return json.dumps(modes(options.config), sort_keys=True)
 
 
 # Run one session a mode and corner
@@ -81,6 +85,7 @@ def ensure_results(options):
         need(path, "timing input")
     manifest = os.path.join(options.results, "inputs.json")
     wanted = stamp(inputs_of(options), options.timer)
+    wanted["modes"] = mode_stamp(options)
     if os.path.exists(manifest) and json.load(open(manifest)) == wanted:
         step(f"flat results in {options.results} are up to date")
         return []

@@ -109,15 +109,15 @@ define doctor_flat
 	  cp -r $(CHECK_FLAT) $(LAYOUT_FAULTS)/$(2) && sed -i -E '$(3)' $(LAYOUT_FAULTS)/$(2)/func/SS/result.txt)
 endef
 
-flat-timing-fault:
+flat-timing-fault: flat-timing
 	$(call doctor_flat,flat-timing,flat_slack,s/^setup_slack_ns .*/setup_slack_ns -0.050/)
 	$(call expect_fault,flat-timing,$(FLAT_TIMING) slack $(FLAT_INPUTS) --results $(LAYOUT_FAULTS)/flat_slack,setup slack is)
 
-skew-fault:
+skew-fault: flat-timing
 	$(call doctor_flat,skew,flat_skew,s/^(arrival core_clk [0-9]+ )([-0-9.e]+)/\10.0/)
 	$(call expect_fault,skew,$(FLAT_TIMING) skew $(FLAT_INPUTS) --results $(LAYOUT_FAULTS)/flat_skew,skew .* ps is over)
 
-exchange-latency-fault:
+exchange-latency-fault: flat-timing
 	$(call doctor_flat,exchange-latency,flat_exchange,s/^leg out ([0-9]+) [-0-9.e]+/leg out \1 -0.040/)
 	$(call expect_fault,exchange-latency,$(FLAT_TIMING) exchange $(FLAT_INPUTS) --results $(LAYOUT_FAULTS)/flat_exchange,leg misses by)
 
