@@ -6,7 +6,7 @@ The cluster ``gce_cluster`` is a hard block for the accelerator's top, which car
 Views
 -----
 
-``make final-cluster gds-cluster`` builds the cluster from its RTL and the slice's views, and ``make final-slice gds-slice views-slice`` builds the slice. The files are left under ``build/``:
+``make handoff`` builds both levels and gathers their views in ``build/handoff/gce_slice`` and ``build/handoff/gce_cluster``, named after the level (``gce_cluster.gds``, ``gce_cluster.lef``, ``gce_cluster_ss.lib`` and so on). The build leaves them first under ``build/``:
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +19,10 @@ Views
      - ``build/gce_cluster/9_final.gds``, with the slice's GDS merged for its eight instances
    * - LEF abstract
      - ``build/gce_slice/views/gce_slice.lef``
-     - not built yet
+     - ``build/gce_cluster/views/gce_cluster.lef``, with the bumps as M9 supply pins
    * - Liberty timing views (SS, TT, FF)
      - ``build/gce_slice/views/gce_slice_{ss,tt,ff}.lib``
-     - not built yet
+     - ``build/gce_cluster/views/gce_cluster_{ss,tt,ff}.lib``, functional mode
    * - Netlist
      - ``build/gce_slice/9_final.v``
      - ``build/gce_cluster/9_final.v``
@@ -33,7 +33,7 @@ Views
      - ``constraints/gce_slice_func.sdc``, ``constraints/gce_slice_shift.sdc``
      - ``constraints/gce_cluster_func.sdc``, ``constraints/gce_cluster_shift.sdc``
 
-Each timing view of the slice is written in a session with one corner loaded and from constraints without a driving cell on the clock, so its clock-to-output delays are those of that corner alone.
+Each timing view of either level is written in a session with one corner loaded and from constraints without a driving cell on the clock, so its clock-to-output delays are those of that corner alone. The cluster's views leave out the paths inside the slices, which the slices' views hold, and exceptions with ``-through`` or ``-to``, so they can be tighter than the cluster itself.
 
 Placement and pins
 ------------------
