@@ -33,7 +33,7 @@ Views
      - ``constraints/gce_slice_func.sdc``, ``constraints/gce_slice_shift.sdc``
      - ``constraints/gce_cluster_func.sdc``, ``constraints/gce_cluster_shift.sdc``
 
-Each timing view of either level is written in a session with one corner loaded and from constraints without a driving cell on the clock, so its clock-to-output delays are those of that corner alone. The cluster's views leave out the paths inside the slices, which the slices' views hold, and exceptions with ``-through`` or ``-to``, so they can be tighter than the cluster itself.
+Each timing view of either level is written in a session with one corner loaded and from constraints without a driving cell on the clock, so its clock-to-output delays are those of that corner alone. The cluster's views time the slices through the slices' own views of the same corner, and leave out exceptions with ``-through`` or ``-to``, so they can be tighter than the cluster itself.
 
 Placement and pins
 ------------------
