@@ -136,3 +136,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 7,249 (top's own)
+   * - ``r13_make_signoff``
+     - both
+     - 6ce0f95
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - +21.5 and +88.4
+     - 0
+     - +6.0 and +9.1
+     - 0
+     - 0
+     - 8,271 and 7,249 (top's own)

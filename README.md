@@ -6,11 +6,11 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed slice: the hash engines in the band along the spine edge (top), the four SRAMs in a row on the far edge (bottom), all pins on the spine edge. The routed cluster is in `runs/cluster_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
 
-Both levels are **signed off**: the sign-off command ended SIGNOFF PASS in one whole run on the slice (`runs/r10_slice_pass.rst`) and one on the cluster (`runs/r12_cluster_pass.rst`), in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset pass on the same layouts. The RTL is frozen at commit 27af859 with the outlines below.
+Both levels are **signed off**: `make signoff`, run on a clean checkout of commit 6ce0f95, rebuilt both levels to GDS and the sign-off command ended SIGNOFF PASS on the slice and on the cluster, in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset passed on the same layouts (`runs/r13_make_signoff.rst`, 90 minutes). The same figures came first from whole runs on each level (`runs/r10_slice_pass.rst`, `runs/r12_cluster_pass.rst`). The RTL is frozen at commit 27af859 with the outlines below.
 
 ## Targets
 
-Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`).
+Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`). The run `r13_make_signoff` rebuilt them from a clean checkout of commit 6ce0f95 and gave every figure of the sign-off command and the own checks again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +56,7 @@ Open, and written down where they belong:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check.
 
-Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and SDC in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; about an hour and a half).
+Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and SDC in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 90 minutes on 8 threads).
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off; its configurations are `signoff/gce_slice.toml` and `signoff/gce_cluster.toml`, with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
