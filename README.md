@@ -49,7 +49,7 @@ Open, and written down where they belong:
 * Each level has six scan chains, not the plan's four, because four cannot hold about 9,800 flip-flops under 2,000 each (review item 3.4).
 * Known limits of the function (parking entries bound the rate for wide masks, one random bit serves both dicing coefficients, a flood of INPUT labels to one bank can hold off a read) are in the specification's Known limits and three-halves sections.
 * Two mutants survive, neither visible at the ports: slice 104 in the hash scheduler and, at the cluster, 98 in slice 5's bank-3 read request (`runs/r11_bench_ci.rst`).
-* `make ci` ran in 20.6 minutes on a clean clone with an empty home folder, just over its 20-minute aim, since the bench step with mutants and coverage takes most of it (`runs/r11_bench_ci.rst`).
+* `make ci` takes longer than its 20-minute aim. A clean clone with an empty home folder ran it in 20.6 minutes at commit cbdbf94 (`runs/r11_bench_ci.rst`) and in 23.0 minutes at commit 6ea377d, each with the machine to itself. The bench step with mutants and coverage takes most of it, and its two levels run one after the other because each peaks at about 15 GB.
 * The layout scripts of the two levels repeat a few near-identical stretches (route, finish, GDS merge) that could be shared.
 
 ## Using it
