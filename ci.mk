@@ -20,12 +20,27 @@ ci-units:
 	$(MAKE) unit-slice
 
 # The sign-off command's lock, design, bench, mutants and coverage checks at each level
-# Run the levels one after the other, since each run's simulator builds reach about 15 GB at their peak.
+# The two levels run side by side, which peaked at 30 GB of memory together. Each level's lines carry its name, and
+# the step fails unless both runs leave an exit status of 0.
 CI_BENCH_CHECKS = lock,design,bench,mutants,coverage
+CI_BENCH_LEVELS = cluster slice
 
 ci-bench: sram-view
-	signoff run signoff/gce_cluster.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_cluster_bench
-	signoff run signoff/gce_slice.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_slice_bench
+	@mkdir -p $(CI_OUT)
+	@for level in $(CI_BENCH_LEVELS); do \
+	  rm -f $(CI_OUT)/ci_$${level}_bench.status; \
+	  echo "signoff run signoff/gce_$$level.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench"; \
+	  ( signoff run signoff/gce_$$level.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench 2>&1; \
+	    echo $$? > $(CI_OUT)/ci_$${level}_bench.status ) | sed -u "s/^/$$level: /" & \
+	done; \
+	wait; \
+	status=0; \
+	for level in $(CI_BENCH_LEVELS); do \
+	  result=$$(cat $(CI_OUT)/ci_$${level}_bench.status 2>/dev/null); \
+	  echo "ci-bench: $$level exit status $${result:-missing}"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view
 ci-early: $(SLICE_BUILD)/5_placed.odb $(CLUSTER_BUILD)/5_placed.odb views-slice
