@@ -3,11 +3,27 @@
 CI_OUT = $(BUILD)/signoff
 
 # Run everything that a landing must pass
-.PHONY: ci ci-model ci-units ci-bench ci-early ci-floorplan
-# Make stops at the first failing step, so reaching the end means that all eight passed.
-CI_STEPS = ci-model ci-units ci-bench ci-flow equiv-slice check-flow-faults ci-early ci-floorplan
-ci: $(CI_STEPS)
+.PHONY: ci ci-model ci-units ci-checks ci-bench ci-layout ci-early ci-floorplan
+CI_LAYOUT_STEPS = ci-flow equiv-slice check-flow-faults ci-early ci-floorplan
+CI_STEPS = ci-model ci-units ci-bench $(CI_LAYOUT_STEPS)
+ci: ci-model ci-units ci-checks
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Run the bench checks beside the layout steps
+# The bench side peaks at about 28 GB and five cores, and the layout steps take eight threads, so both fit the machine.
+# Each side stops at its first failing step, and this step fails unless both sides leave an exit status of 0.
+ci-checks: sram-view
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/ci_bench.status
+	@{ $(MAKE) --no-print-directory ci-bench; echo $$? > $(CI_OUT)/ci_bench.status; } & \
+	layout=0; \
+	$(MAKE) --no-print-directory ci-layout || layout=$$?; \
+	wait; \
+	bench=$$(cat $(CI_OUT)/ci_bench.status 2>/dev/null); \
+	echo "ci: bench checks exit status $${bench:-missing}, layout steps exit status $$layout"; \
+	[ "$$bench" = 0 ] && [ "$$layout" = 0 ]
+
+ci-layout: $(CI_LAYOUT_STEPS)
 
 # Reference model self-tests and their faults
 ci-model:
