@@ -146,3 +146,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 8,271 and 7,249 (top's own)
+   * - ``r14_ci_time``
+     - both
+     - b51f9d4
+     - make ci on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 12.1 minutes, 8 steps passed

@@ -41,7 +41,7 @@ Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchan
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the reference model (`model/`), the full RTL, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), both levels from RTL to GDS with their hand-off views (`make handoff`), a whole SIGNOFF PASS at each level, the project's own checks, and coverage and mutants in CI.
+Closed: the specification, interface and review table (`doc/`), the reference model (`model/`), the full RTL, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), both levels from RTL to GDS with their hand-off views (`make handoff`), a whole SIGNOFF PASS at each level, the project's own checks, and coverage and mutants in CI, which takes 12.1 minutes on a clean clone (`runs/r14_ci_time.rst`).
 
 Open, and written down where they belong:
 
@@ -49,12 +49,11 @@ Open, and written down where they belong:
 * Each level has six scan chains, not the plan's four, because four cannot hold about 9,800 flip-flops under 2,000 each (review item 3.4).
 * Known limits of the function (parking entries bound the rate for wide masks, one random bit serves both dicing coefficients, a flood of INPUT labels to one bank can hold off a read) are in the specification's Known limits and three-halves sections.
 * Two mutants survive, neither visible at the ports: slice 104 in the hash scheduler and, at the cluster, 98 in slice 5's bank-3 read request (`runs/r11_bench_ci.rst`).
-* `make ci` takes longer than its 20-minute aim. A clean clone with an empty home folder ran it in 20.6 minutes at commit cbdbf94 (`runs/r11_bench_ci.rst`) and in 23.0 minutes at commit 6ea377d, each with the machine to itself. The bench step with mutants and coverage takes most of it, and its two levels run one after the other because each peaks at about 15 GB.
 * The layout scripts of the two levels repeat a few near-identical stretches (route, finish, GDS merge) that could be shared.
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and they peak at about 30 GB together.
 
 Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and SDC in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 90 minutes on 8 threads).
 
