@@ -134,13 +134,13 @@ $(CLUSTER_BUILD)/9_final.odb: $(CLUSTER_BUILD)/9_final.sig
 	$(call run_stage,cluster_finish,$(CLUSTER_SCRIPTS)/finish.tcl,$(CLUSTER_BUILD)/8_route.odb)
 
 # GDS, the cells and the slice's layout merged in as instances
-$(CLUSTER_BUILD)/gds.sig: $(CLUSTER_SCRIPTS)/gds.py $(CLUSTER_BUILD)/9_final.odb $(CLUSTER_SLICE_GDS) FORCE
+$(CLUSTER_BUILD)/gds.sig: flow/gds.py $(CLUSTER_BUILD)/9_final.odb $(CLUSTER_SLICE_GDS) FORCE
 	$(call signature,$(CLUSTER_TOP) $(CELL_GDS) $(KLAYOUT_TECH))
 
 $(CLUSTER_BUILD)/9_final.gds: $(CLUSTER_BUILD)/gds.sig
 	@echo "stage cluster_gds started"
 	@start=$$(date +%s); \
-	klayout -zz -r $(CLUSTER_SCRIPTS)/gds.py -rd design_def=$(CLUSTER_BUILD)/9_final.def -rd out=$@ -rd top=$(CLUSTER_TOP) \
+	klayout -zz -r flow/gds.py -rd design_def=$(CLUSTER_BUILD)/9_final.def -rd out=$@ -rd top=$(CLUSTER_TOP) \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd gds="$(CELL_GDS)" \
 	  -rd parts="$(CLUSTER_SLICE_GDS)" > $(CLUSTER_BUILD)/logs/gds.log 2>&1 || { tail -5 $(CLUSTER_BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
 	echo "cluster_gds $$(( $$(date +%s) - start )) s" >> $(CLUSTER_BUILD)/logs/times.txt
@@ -229,7 +229,7 @@ check-cluster-faults: $(CLUSTER_BUILD)/5_placed.odb $(CLUSTER_BUILD)/9_final.odb
 	  CLUSTER_SDC=$(CLUSTER_FAULTS)/constraints/$(notdir $(CLUSTER_SDC)) STAGE_INPUT=$(CLUSTER_BUILD)/5_placed.odb \
 	  STAGE_OUT=$(CLUSTER_FAULTS)/constraints/6_cts STAGE_REPORTS=$(CLUSTER_FAULTS)/constraints \
 	  $(PNR) $(CLUSTER_SCRIPTS)/cts.tcl,gaps)
-	$(call cluster_expect_failure,layout,klayout -zz -r $(CLUSTER_SCRIPTS)/gds.py -rd design_def=$(CLUSTER_BUILD)/9_final.def \
+	$(call cluster_expect_failure,layout,klayout -zz -r flow/gds.py -rd design_def=$(CLUSTER_BUILD)/9_final.def \
 	  -rd out=$(CLUSTER_FAULTS)/no_slice.gds -rd top=$(CLUSTER_TOP) -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd gds="$(CELL_GDS)" -rd parts="",cells without a layout)
 	@echo "check-cluster-faults: 2 passed, 0 failed"

@@ -146,13 +146,13 @@ $(SLICE_BUILD)/9_final.odb: $(SLICE_BUILD)/9_final.sig
 	$(call run_stage,finish,flow/slice/finish.tcl,$(SLICE_BUILD)/8_route.odb)
 
 # GDS, the cells merged in as instances
-$(SLICE_BUILD)/gds.sig: flow/slice/gds.py $(SLICE_BUILD)/9_final.odb FORCE
+$(SLICE_BUILD)/gds.sig: flow/gds.py $(SLICE_BUILD)/9_final.odb FORCE
 	$(call signature,$(SLICE_TOP) $(CELL_GDS) $(KLAYOUT_TECH))
 
 $(SLICE_BUILD)/9_final.gds: $(SLICE_BUILD)/gds.sig
 	@echo "stage gds started"
-	@klayout -zz -r flow/slice/gds.py -rd design_def=$(SLICE_BUILD)/9_final.def -rd out=$@ -rd top=$(SLICE_TOP) \
-	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	@klayout -zz -r flow/gds.py -rd design_def=$(SLICE_BUILD)/9_final.def -rd out=$@ -rd top=$(SLICE_TOP) \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd parts="" \
 	  > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@echo "stage gds done"
 
@@ -203,9 +203,9 @@ check-route-faults: $(SLICE_BUILD)/8_route.odb
 	$(call expect_failure,short,export STAGE_REPORTS=$(SLICE_FAULTS)/route && \
 	  STAGE_INPUT=$(SLICE_BUILD)/8_route.odb STAGE_OUT=$(SLICE_FAULTS)/route/shorted $(PNR) flow/slice/plant_short.tcl && \
 	  STAGE_INPUT=$(SLICE_FAULTS)/route/shorted.odb STAGE_OUT=$(SLICE_FAULTS)/route/9_final $(PNR) flow/slice/finish.tcl,routing violations)
-	$(call expect_failure,layout,klayout -zz -r flow/slice/gds.py -rd design_def=$(SLICE_BUILD)/9_final.def \
+	$(call expect_failure,layout,klayout -zz -r flow/gds.py -rd design_def=$(SLICE_BUILD)/9_final.def \
 	  -rd out=$(SLICE_FAULTS)/route/empty.gds -rd top=$(SLICE_TOP) -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="",cells without a layout)
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="" -rd parts="",cells without a layout)
 	@echo "check-route-faults: 4 passed, 0 failed"
 
 # Small picture of the routed slice for the README

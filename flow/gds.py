@@ -1,5 +1,7 @@
-# Slice GDS merge
-# Run as: klayout -zz -r flow/slice/gds.py -rd design_def=DEF -rd out=GDS -rd top=NAME -rd tech=LYT -rd lefs="..." -rd gds="..."
+# GDS merge
+# Run as: klayout -zz -r flow/gds.py -rd design_def=DEF -rd out=GDS -rd top=NAME -rd tech=LYT -rd lefs="..."
+#   -rd gds="..." -rd parts="..." (parts empty for a level without hardened parts)
+import os
 import re
 import sys
 
@@ -27,12 +29,38 @@ for cell in layout.each_cell():
         cell.clear()
 
 # Merge the cells' layouts
+cell_names = set()
 for path in gds.split():
     layout.read(path)
+    library = pya.Layout()
+    library.read(path)
+    cell_names.update(cell.name for cell in library.each_cell())
     print(f"merged {path}")
 
+# Merge each hardened part into its emptied cell
+# The part's own vias are renamed, since the top's vias may share their names, and its copies of the kit's cells are
+# emptied, since the kit's layouts are merged already. The part goes through a file of its own, so that its instances
+# find the top's cells by name.
+for path in parts.split():
+    part = pya.Layout()
+    part.read(path)
+    part_top = part.top_cell()
+    if not layout.has_cell(part_top.name) or not layout.cell(part_top.name).is_empty():
+        print(f"{path}: the design has no empty cell {part_top.name} to take it")
+        sys.exit(1)
+    for cell in part.each_cell():
+        if cell.name.startswith("VIA_"):
+            part.rename_cell(cell.cell_index(), f"{part_top.name}_{cell.name}")
+        elif cell.name in cell_names:
+            cell.clear_shapes()
+    staged = f"{out}.{part_top.name}.gds"
+    part.write(staged)
+    layout.read(staged)
+    os.remove(staged)
+    print(f"merged {path} into {part_top.name}")
+
 # Copy the pins onto the drawn metal
-# The DEF's pins arrive on the pin datatype alone, where the cluster's wires that land on them find no metal.
+# The DEF's pins arrive on the pin datatype alone, where wires that land on them find no metal.
 top_cell = layout.cell(top)
 copied = 0
 for info in list(layout.layer_infos()):
