@@ -120,14 +120,14 @@ $(CLUSTER_BUILD)/7_global_route.odb: $(CLUSTER_BUILD)/7_global_route.sig
 	$(call run_stage,cluster_global_route,$(CLUSTER_SCRIPTS)/global_route.tcl,$(CLUSTER_BUILD)/6_cts.odb)
 
 # Detailed route
-$(CLUSTER_BUILD)/8_route.sig: $(CLUSTER_SCRIPTS)/route.tcl $(CLUSTER_ROUTE_KIT) $(CLUSTER_BUILD)/7_global_route.odb FORCE
+$(CLUSTER_BUILD)/8_route.sig: $(CLUSTER_SCRIPTS)/route.tcl flow/route.tcl $(CLUSTER_ROUTE_KIT) $(CLUSTER_BUILD)/7_global_route.odb FORCE
 	$(call signature,$(CLUSTER_ROUTE_SETTINGS))
 
 $(CLUSTER_BUILD)/8_route.odb: $(CLUSTER_BUILD)/8_route.sig
 	$(call run_stage,cluster_route,$(CLUSTER_SCRIPTS)/route.tcl,$(CLUSTER_BUILD)/7_global_route.odb)
 
 # Fill, final checks, database, DEF and netlist
-$(CLUSTER_BUILD)/9_final.sig: $(CLUSTER_SCRIPTS)/finish.tcl $(CLUSTER_ROUTE_KIT) $(CLUSTER_BUILD)/8_route.odb FORCE
+$(CLUSTER_BUILD)/9_final.sig: $(CLUSTER_SCRIPTS)/finish.tcl flow/finish.tcl $(CLUSTER_ROUTE_KIT) $(CLUSTER_BUILD)/8_route.odb FORCE
 	$(call signature,$(CLUSTER_ROUTE_SETTINGS))
 
 $(CLUSTER_BUILD)/9_final.odb: $(CLUSTER_BUILD)/9_final.sig

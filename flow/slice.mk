@@ -132,14 +132,14 @@ $(SLICE_BUILD)/7_global_route.odb: $(SLICE_BUILD)/7_global_route.sig
 	$(call run_stage,global_route,flow/slice/global_route.tcl,$(SLICE_BUILD)/6_cts.odb)
 
 # Detailed route
-$(SLICE_BUILD)/8_route.sig: flow/slice/route.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/7_global_route.odb FORCE
+$(SLICE_BUILD)/8_route.sig: flow/slice/route.tcl flow/route.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/7_global_route.odb FORCE
 	$(call signature,$(SLICE_ROUTE_SETTINGS))
 
 $(SLICE_BUILD)/8_route.odb: $(SLICE_BUILD)/8_route.sig
 	$(call run_stage,route,flow/slice/route.tcl,$(SLICE_BUILD)/7_global_route.odb)
 
 # Fill, final checks, database, DEF and netlist
-$(SLICE_BUILD)/9_final.sig: flow/slice/finish.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/8_route.odb FORCE
+$(SLICE_BUILD)/9_final.sig: flow/slice/finish.tcl flow/finish.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/8_route.odb FORCE
 	$(call signature,$(SLICE_ROUTE_SETTINGS))
 
 $(SLICE_BUILD)/9_final.odb: $(SLICE_BUILD)/9_final.sig

@@ -6,43 +6,5 @@ set block [ord::get_db_block]
 
 # Fill the rows
 # Decap cells laid after routing can break spacing to the wires, so the rows take plain fillers.
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Check that every signal net with two pins or more has wires
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
-}
-
-# Check the routes after the fill
-drt::check_drc -output_file $reports/final_drc.rpt
-set file [open $reports/final_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-if {$violations} {
-  error "the final layout has $violations routing violations, see $reports/final_drc.rpt"
-}
-
-# Check supplies and constraints
-check_supplies $block
-check_constraints
-
-# Save the database, the DEF and the netlist
-# Extraction drops the router's patches, so these are written first.
-save_stage
-write_verilog $::env(STAGE_OUT).v
-write_verilog -include_pwr_gnd $::env(STAGE_OUT)_power.v
-
-# Report the final timing on extracted wires
-extract_for_timing $::env(STAGE_OUT).spef
-report_stage final
-report_clock_trunk final
+set clock_report report_clock_trunk
+source [file join [file dirname [info script]] .. finish.tcl]

@@ -5,43 +5,10 @@ source flow/slice/checks.tcl
 source flow/slice/reports.tcl
 set reports $::env(STAGE_REPORTS)
 
-# Route on the global routes' guides
-# The thread count is pinned on the command line.
-set_routing_layers -signal M2-M6 -clock M4-M6
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-extract_for_timing $::env(STAGE_OUT)_first.spef
-report_stage route_first
-
-# Mend hold on the extracted wires where it falls under 6 ps
-# The cluster's flat timing reads hold inside a block 4 to 6 ps worse than the block alone. Only the nets that the
-# new buffers touch are routed again.
-set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-if {$hold < 6.0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 6
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-}
-
-# Count what the router left
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-set file [open $reports/route_violations.rpt w]
-puts $file "router violations: $violations"
-close $file
-
-# Save before extraction
-# Extraction drops the router's patches, so the database is written first.
-global_connect
-write_db $::env(STAGE_OUT).odb
-
-# Report timing on extracted wires
-extract_for_timing $::env(STAGE_OUT).spef
-report_stage route
-report_clock_tree route
-report_wire_length -summary -detailed_route > $reports/route_wires.rpt
-if {$violations} {
-  error "the router left $violations violations, see $reports/route_drc.rpt"
-}
+# Route on M2 to M6 and mend hold under 6 ps
+# The cluster's flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set hold_floor 6
+set clock_report report_clock_tree
+source flow/route.tcl
