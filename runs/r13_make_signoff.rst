@@ -63,3 +63,5 @@ The own checks printed, among their lines::
 Every SRAM counted 3.0000 mW, and the slice's utilization at the floorplan was 47.8%.
 
 A clean clone of the same commit, beside this run and with an empty home folder, ran ``.ci/run`` to ``ci: 8 passed, 0 failed`` in 27.4 minutes, against 20.6 minutes with the machine to itself (``r11_bench_ci``).
+
+After this run the two levels' detailed-route, finish and GDS merge scripts became shared ones (commits 206fc21 and 24c484a). Rebuilt with them from this run's global routes, both levels' routed and final databases, DEF, netlists and parasitics were byte-identical to this run's, and both GDS files were identical in every cell, shape and instance (KLayout's layout comparison), differing only in their time stamps. The flow's fault checks of routing and GDS (``check-route-faults``, ``check-cluster-faults``) still caught every planted fault.

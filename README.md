@@ -49,7 +49,6 @@ Open, and written down where they belong:
 * Each level has six scan chains, not the plan's four, because four cannot hold about 9,800 flip-flops under 2,000 each (review item 3.4).
 * Known limits of the function (parking entries bound the rate for wide masks, one random bit serves both dicing coefficients, a flood of INPUT labels to one bank can hold off a read) are in the specification's Known limits and three-halves sections.
 * Two mutants survive, neither visible at the ports: slice 104 in the hash scheduler and, at the cluster, 98 in slice 5's bank-3 read request (`runs/r11_bench_ci.rst`).
-* The layout scripts of the two levels repeat a few near-identical stretches (route, finish, GDS merge) that could be shared.
 
 ## Using it
 
