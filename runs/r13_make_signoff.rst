@@ -65,3 +65,5 @@ Every SRAM counted 3.0000 mW, and the slice's utilization at the floorplan was 4
 A clean clone of the same commit, beside this run and with an empty home folder, ran ``.ci/run`` to ``ci: 8 passed, 0 failed`` in 27.4 minutes, against 20.6 minutes with the machine to itself (``r11_bench_ci``).
 
 After this run the two levels' detailed-route, finish and GDS merge scripts became shared ones (commits 206fc21 and 24c484a). Rebuilt with them from this run's global routes, both levels' routed and final databases, DEF, netlists and parasitics were byte-identical to this run's, and both GDS files were identical in every cell, shape and instance (KLayout's layout comparison), differing only in their time stamps. The flow's fault checks of routing and GDS (``check-route-faults``, ``check-cluster-faults``) still caught every planted fault.
+
+``make signoff`` then ran again on a fresh clone of commit 00a565a, which holds the shared scripts, beside a CI run for its first 16 minutes. It took 86.9 minutes and ended the same way: SIGNOFF PASS gce_slice (28 passed), SIGNOFF PASS gce_cluster (30 passed), own checks passed, with both record checks passing (21 of 21 and 22 of 22 items). Both levels' final DEF files were byte-identical to the first run's.

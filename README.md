@@ -6,11 +6,11 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed slice: the hash engines in the band along the spine edge (top), the four SRAMs in a row on the far edge (bottom), all pins on the spine edge. The routed cluster is in `runs/cluster_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
 
-Both levels are **signed off**: `make signoff`, run on a clean checkout of commit 6ce0f95, rebuilt both levels to GDS and the sign-off command ended SIGNOFF PASS on the slice and on the cluster, in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset passed on the same layouts (`runs/r13_make_signoff.rst`, 90 minutes). The same figures came first from whole runs on each level (`runs/r10_slice_pass.rst`, `runs/r12_cluster_pass.rst`). The RTL is frozen at commit 27af859 with the outlines below.
+Both levels are **signed off**: `make signoff`, run on clean checkouts of commit 6ce0f95 and of commit 00a565a, rebuilt both levels to GDS and the sign-off command ended SIGNOFF PASS on the slice and on the cluster, in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset passed on the same layouts (`runs/r13_make_signoff.rst`, 87 to 90 minutes a run). The same figures came first from whole runs on each level (`runs/r10_slice_pass.rst`, `runs/r12_cluster_pass.rst`). The RTL is frozen at commit 27af859 with the outlines below.
 
 ## Targets
 
-Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`). The run `r13_make_signoff` rebuilt them from a clean checkout of commit 6ce0f95 and gave every figure of the sign-off command and the own checks again.
+Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`). The runs of `r13_make_signoff` rebuilt them from clean checkouts of commits 6ce0f95 and 00a565a and gave every figure of the sign-off command and the own checks again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
