@@ -138,7 +138,7 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 7,249 (top's own)
    * - ``r13_make_signoff``
      - both
-     - 6ce0f95
+     - 6ce0f95, 00a565a
      - make signoff from a clean checkout, SIGNOFF PASS at both levels
      - +21.5 and +88.4
      - 0
