@@ -1,6 +1,6 @@
 // Garbling slice
 module gce_slice #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
