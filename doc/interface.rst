@@ -360,7 +360,7 @@ A gate whose input address has no older pending write and has never been written
 
 Each slice has a window of eight gates, and issues a gate once both its inputs are readable and the memory banks and the hash engines or output path it needs are free. Gates of one slice issue in any order that these rules allow, oldest first among those ready. An exchange write that arrives while its address is still read by an older gate is held in the slice's parking buffer, which has room for every pending write that the cluster admitted, so the exchange never waits for a slice.
 
-Each slice has four label banks with one access a cycle each. A write that is due lands ahead of a read in the same bank. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write waits that cycle. A gate whose two inputs are the same address reads once.
+Each slice has four label banks with one access a cycle each. A write that is due lands ahead of a read in the same bank, with one exception that bounds the wait of a read. When the gate that a slice has chosen to issue loses one of its banks to a landing, landings into every bank that gate reads wait in their parking entries for the next cycle, so that gate issues in the next cycle unless an older gate becomes ready first and is chosen instead. A stream of writes to one bank, such as INPUT labels sent every cycle, therefore delays a ready gate's read by at most one cycle for each older gate in the window that becomes ready meanwhile, and never holds it off for as long as the stream lasts. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write waits that cycle. A gate whose two inputs are the same address reads once.
 
 The label exchange takes one label a cycle from each slice and gives one label a cycle to each slice. Each destination grants its sources in round-robin order. A source with several destinations holds its label until every destination has taken it. Labels from one source reach one destination in the order sent. Absent contention, a label written by a gate in one slice can be read by a gate in any other slice six cycles after it is in the writing slice's output register.
 
@@ -380,7 +380,7 @@ Both resets together give both outcomes. A transfer in the first cycle after a r
 Slice ports
 -----------
 
-The slice ``gce_slice`` is a hardened partition with the parameter ``ENGINES`` (hash engines, 2). Every slice port is registered on both sides of the boundary, and the top holds the slice's reset, clock and slice number.
+The slice ``gce_slice`` is a hardened partition with the parameter ``ENGINES`` (hash engines, 1 as built, 2 accepted). Every slice port is registered on both sides of the boundary, and the top holds the slice's reset, clock and slice number.
 
 .. list-table::
    :header-rows: 1

@@ -133,6 +133,7 @@ module gce_slice #(
   logic             pick_same_bank;
   logic [3:0]       pick_banks;
   logic [3:0]       claimed_banks;
+  logic [3:0]       held_banks;
   logic             issue_fire;
   logic             second_read;
   logic [2:0]       second_slot;
@@ -235,6 +236,7 @@ module gce_slice #(
     .local_label    (out_label),
     .reserved       (second_read),
     .reserved_bank  (second_wire[9:8]),
+    .held_banks     (held_banks),
     .claimed_banks  (claimed_banks),
     .land_fire      (land_fire),
     .land_entry     (land_entry),
@@ -307,6 +309,20 @@ module gce_slice #(
 
   assign land_bank = land_address[9:8];
   assign issue_fire = pick_valid && !(|(claimed_banks & pick_banks));
+
+  // Hold landings for a cycle in the banks of a gate that lost to one
+  // Without this a host that sends INPUT labels to one bank every cycle would hold off its reads for as long as it
+  // sends. The held landings wait in their parking entries, so the chosen gate issues in the next cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_banks <= '0;
+    end else begin
+      held_banks <= (pick_valid && !issue_fire) ? pick_banks : 4'd0;
+    end
+  end
+
+  held_pick_issues : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    !(pick_valid && held_banks != 4'd0 && (pick_banks & ~held_banks) == 4'd0) || issue_fire);
 
   // Bank requests
   logic [3:0]      bank_access;

@@ -34,6 +34,7 @@ module wire_table (
   input  logic [127:0]    local_label,
   input  logic            reserved,
   input  logic [1:0]      reserved_bank,
+  input  logic [3:0]      held_banks,
   output logic [3:0]      claimed_banks,
   output logic            land_fire,
   output logic [2:0]      land_entry,
@@ -105,7 +106,7 @@ module wire_table (
 
     // Land once the label is here, the older write has landed and no older read is left
     assign free_to_land[e] = valid[e] && !linked[e] && !(|wait_a[e]) && !(|wait_b[e])
-                             && !(reserved && address[e][9:8] == reserved_bank);
+                             && !(reserved && address[e][9:8] == reserved_bank) && !held_banks[address[e][9:8]];
     assign parked_ready[e] = free_to_land[e] && present[e];
   end
 
@@ -297,6 +298,7 @@ module wire_table (
     !(local_valid && arrival_valid) || (!arrival_match[local_entry]));
   landing_claimed : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !land_fire || claimed_banks[land_address[9:8]]);
   landing_bank_free : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(land_fire && reserved) || (land_address[9:8] != reserved_bank));
+  landing_not_held : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !land_fire || !held_banks[land_address[9:8]]);
 
   function automatic logic [ENTRIES-1:0] same_address(int entry);
     logic [ENTRIES-1:0] found;
