@@ -6,7 +6,9 @@ source flow/slice/checks.tcl
 # The engines read little but the label and tweak and give 65 bits back, so they sit in a band under the north edge,
 # with a strip above them for the port registers, issue and assembly. The flat netlist names only their registers,
 # so the band also takes the logic in front of them, traced back to the next register or port. The band is sized
-# for 60% density.
+# for 60% density, and is at most 90 um wide for each engine, centred on the edge: a round's wires reach across
+# the whole state, so a single engine stretched over the full width in an 18 um band overflowed the horizontal
+# tracks.
 set core [$block getCoreArea]
 set engine_cells {}
 set pending {}
@@ -37,20 +39,26 @@ foreach inst $engine_cells {
   set master [$inst getMaster]
   set engine_area [expr {$engine_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
+set engines [llength [lsort -unique [regexp -all -inline {g_engine\\?\[\d+\\?\]} [lmap inst $engine_cells { $inst getName }]]]]
 if {[llength $engine_cells]} {
   set port_strip [ord::microns_to_dbu 10.8]
-  set band_height [ord::microns_to_dbu [expr {$engine_area / 0.6 / [ord::dbu_to_microns [$core dx]]}]]
+  set site_width [ord::microns_to_dbu 0.054]
+  set band_width [expr {min([$core dx], [ord::microns_to_dbu [expr {90.0 * max($engines, 1)}]])}]
+  set band_width [expr {$band_width / $site_width * $site_width}]
+  set band_height [ord::microns_to_dbu [expr {$engine_area / 0.6 / [ord::dbu_to_microns $band_width]}]]
   set row_height [ord::microns_to_dbu 0.54]
   set band_height [expr {($band_height / $row_height + 1) * $row_height}]
   set top [expr {[$core yMax] - $port_strip}]
+  set left [expr {[$core xMin] + ([$core dx] - $band_width) / 2 / $site_width * $site_width}]
   set region [odb::dbRegion_create $block engines]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$core xMin] [expr {$top - $band_height}] [$core xMax] $top
+  odb::dbBox_create $region $left [expr {$top - $band_height}] [expr {$left + $band_width}] $top
   set group [odb::dbGroup_create $region engines]
   foreach inst $engine_cells {
     $group addInst $inst
   }
-  puts [format "engine band: %d cells, %.1f um2, %.2f um high" [llength $engine_cells] $engine_area [ord::dbu_to_microns $band_height]]
+  puts [format "engine band: %d engines, %d cells, %.1f um2, %.2f x %.2f um" $engines [llength $engine_cells] $engine_area \
+    [ord::dbu_to_microns $band_width] [ord::dbu_to_microns $band_height]]
 }
 
 # Place for timing and routes
