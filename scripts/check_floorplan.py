@@ -258,7 +258,9 @@ def main():
         width, height = macros[master]["size"]
         if place[2] in ("E", "W", "FE", "FW"):
             width, height = height, width
-        return (place[0] / units, place[1] / units, place[0] / units + width, place[1] / units + height)
+        # Sum in database units, since a cell that abuts the keep-out would otherwise overlap it by rounding
+        return (place[0] / units, place[1] / units, (place[0] + round(width * units)) / units,
+                (place[1] + round(height * units)) / units)
 
     # Macro orientation and rows
     slices = sorted((name for name, (master, place) in design["components"].items() if master == slice_master),
