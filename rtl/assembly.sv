@@ -1,6 +1,6 @@
 // Garbled gate assembly and output register
 module assembly #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,

@@ -1,6 +1,6 @@
 // Hash pass scheduler
 module hash_sched #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
