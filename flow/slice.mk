@@ -222,3 +222,19 @@ final-slice: $(SLICE_BUILD)/9_final.odb
 gds-slice: $(SLICE_BUILD)/9_final.gds
 views-slice: $(SLICE_VIEW_NAMES)
 picture-final-slice: $(SLICE_BUILD)/final.png
+
+# Cells by unit
+# Each unit of the slice is synthesized alone with the slice's settings, and the table lists its cells and registers;
+# the slice's own logic is the whole slice less the units. The hash scheduler's figure includes its engines.
+SLICE_UNITS = hash_engine hash_sched wire_table issue_window label_prep assembly record_port xchg_port free_queue label_bank
+SLICE_SIZES = $(SLICE_BUILD)/sizes
+
+$(SLICE_SIZES)/%/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,$*,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SIZES)/$*)
+
+$(SLICE_SIZES)/sizes.txt: $(foreach unit,$(SLICE_UNITS),$(SLICE_SIZES)/$(unit)/synth.v) $(SLICE_NETLIST) flow/unit_sizes.py
+	python3 flow/unit_sizes.py --slice $(SLICE_BUILD)/synth --units $(SLICE_SIZES) $(SLICE_UNITS) > $@
+	cat $@
+
+.PHONY: sizes-slice
+sizes-slice: $(SLICE_SIZES)/sizes.txt
