@@ -88,7 +88,7 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# cluster throughput: eight AND gates every 36 core cycles
+# cluster throughput at one engine a slice: eight AND gates every 72 core cycles
 [[goal]]
 figure = "bench_and_gates_per_kcycle"
-min = 222
+min = 111
