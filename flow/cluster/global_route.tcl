@@ -47,7 +47,17 @@ repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-route_or_stop -end_incremental
+
+# Route everything again after the repair
+# The repair adds some 7,000 buffers on the nets that cross the slices. An incremental update of their routes left
+# one gcell a track over even after 100 rounds, where a full route of the same netlist can spread the old nets too.
+# The update's congestion markers stay in the database and would be written again by the full route, so they go.
+global_route -end_incremental -allow_congestion
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+route_or_stop -congestion_iterations 100
 
 # Report and save
 estimate_parasitics -global_routing

@@ -63,7 +63,9 @@ set feed_step 5.0
 set slice_halo 0.5
 
 # Placement
-set place_density 0.62
+# The spine is only about 15% full, and the clock tree's repair adds some 2,000 hold buffers beside the port
+# registers, so the placer spreads them out; at 0.62 the label registers stacked in one column ran out of M2 tracks.
+set place_density 0.45
 set random_cells_pattern u_rand_dist.*
 set random_region_width 30.0
 
