@@ -360,9 +360,9 @@ A gate whose input address has no older pending write and has never been written
 
 Each slice has a window of eight gates, and issues a gate once both its inputs are readable and the memory banks and the hash engines or output path it needs are free. Gates of one slice issue in any order that these rules allow, oldest first among those ready. An exchange write that arrives while its address is still read by an older gate is held in the slice's parking buffer, which has room for every pending write that the cluster admitted, so the exchange never waits for a slice.
 
-Each slice has four label banks with one access a cycle each. A write that is due lands ahead of a read in the same bank, with one exception that bounds the wait of a read. When the gate that a slice has chosen to issue loses one of its banks to a landing, landings into every bank that gate reads wait in their parking entries for the next cycle, so that gate issues in the next cycle unless an older gate becomes ready first and is chosen instead. A stream of writes to one bank, such as INPUT labels sent every cycle, therefore delays a ready gate's read by at most one cycle for each older gate in the window that becomes ready meanwhile, and never holds it off for as long as the stream lasts. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write waits that cycle. A gate whose two inputs are the same address reads once.
+Each slice has four label banks with one access a cycle each. A write that is due lands ahead of a read in the same bank, with one exception that bounds the wait of a read. When the gate that a slice has chosen to issue loses one of its banks to a landing, landings into every bank that gate reads wait in their parking entries for the next cycle, so that gate issues in the next cycle unless an older gate becomes ready and is chosen instead. A gate that is ready to issue therefore waits at most 4n + 2 cycles for its banks, however many writes arrive, where n is the number of older gates in its window that are ready or become ready meanwhile (at most seven, so at most 30 cycles). Each such older gate can take a cycle in which it loses a bank, a cycle in which it issues, a cycle for its second read when its inputs share a bank, and a cycle in which it displaces a gate that had just lost. With no older gate ready, a gate that loses its bank issues in the next cycle. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write waits that cycle. A gate whose two inputs are the same address reads once.
 
-The label exchange takes one label a cycle from each slice and gives one label a cycle to each slice. Each destination grants its sources in round-robin order. A source with several destinations holds its label until every destination has taken it. Labels from one source reach one destination in the order sent. Absent contention, a label written by a gate in one slice can be read by a gate in any other slice six cycles after it is in the writing slice's output register.
+The label exchange takes one label a cycle from each slice and gives one label a cycle to each slice. Each destination grants its sources in round-robin order. A source with several destinations holds its label until every destination has taken it. Labels from one source reach one destination in the order sent. Absent contention, a label written by a gate in one slice can be read by a gate in any other slice six cycles after it is in the writing slice's output register. Contention here includes the destination's own landings and bank: a slice lands one write a cycle, parked labels first, so each earlier landing in that slice, and each cycle in which the bank is held for a read that lost it, delays the label by a cycle.
 
 Descriptors and labels enter two-beat input buffers at the port, and ``desc_ready`` and ``label_ready`` are low while their buffer is full. The cluster admits one descriptor a cycle from the buffer, in order. Admission stops while the named slice has no free window entry, while a slice in the mask has no free parking entry, while an INPUT descriptor waits for its label beat, while ``CONTROL.hold`` is 1, and while a configuration is being loaded. Up to two descriptors can therefore be taken at the port after admission stops. They wait in the buffer and are admitted when it resumes, and descriptor order stays the order of acceptance at the port.
 

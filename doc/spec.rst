@@ -10,7 +10,7 @@ Function
 
 You feed the cluster a stream of gate descriptors in topological order. Each descriptor names the slice that runs the gate, its opcode, its input and output wire addresses, a mask of the slices that will read its output, and a gate index. The top admits one descriptor a cycle and broadcasts it on the command bus, a 212-bit beat that runs the length of the spine past every slice. Every slice sees every beat. The named slice takes the gate into its issue window, and every slice in the mask allocates a pending-write entry for the output label.
 
-A slice issues a gate once its inputs are readable. It reads the input labels from its four label banks, forms both labels of each input in label prep, and for an AND gate runs six hash passes on its two engines. The assembly combines the hash outputs with the input labels and the offset into the output label and the ciphertext. The output label goes to the slice's own banks if the slice is in the mask and to the other slices through the label exchange. The records leave through the record merge at the east edge.
+A slice issues a gate once its inputs are readable. It reads the input labels from its four label banks, forms both labels of each input in label prep, and for an AND gate runs six hash passes back to back on its hash engine. The assembly combines the hash outputs with the input labels and the offset into the output label and the ciphertext. The output label goes to the slice's own banks if the slice is in the mask and to the other slices through the label exchange. The records leave through the record merge at the east edge.
 
 Hash
 ----
@@ -28,41 +28,34 @@ Three-halves garbling
 
 The scheme follows Rosulek and Roy, "Three Halves Make a Whole? Beating the Half-Gates Lower Bound for Garbled Circuits", Section 5. A label X has halves X_L (bits 127:64) and X_R (bits 63:0), and its color is bit 0. The global offset D has color 1. The input zero labels are A0 and B0, with A1 = A0 xor D and B1 = B0 xor D, and their colors are pa and pb.
 
-Label prep forms A0, A1, B0, B1, A0 xor B0 and A0 xor B1. The engines hash them in the order below, and the assembly sorts the results by color: h0 and h1 are the hashes of the A labels of color 0 and 1, h2 and h3 those of the B labels, and h4 and h5 those of the A xor B labels of color 0 and 1.
+Label prep forms A0, A1, B0, B1, A0 xor B0 and A0 xor B1. The engine hashes them in the order below, and the assembly sorts the results by color: h0 and h1 are the hashes of the A labels of color 0 and 1, h2 and h3 those of the B labels, and h4 and h5 those of the A xor B labels of color 0 and 1.
 
 .. list-table:: Hash calls of one AND gate
    :header-rows: 1
 
    * - Call
-     - Engine (two engines)
      - Label
      - Tweak group
    * - 0
-     - 0
      - A0
      - 0
    * - 1
-     - 1
      - A1
      - 0
    * - 2
-     - 0
      - B0
      - 1
    * - 3
-     - 1
      - B1
      - 1
    * - 4
-     - 0
      - A0 xor B0
      - 2
    * - 5
-     - 1
      - A0 xor B1
      - 2
 
-With one engine, the calls run in the order 0 to 5.
+The slice is built with one engine (``ENGINES`` = 1), which runs the calls in the order 0 to 5. Built with two, engine 0 runs the even calls and engine 1 the odd ones, three passes each.
 
 The control matrix M has five rows and six columns over GF(2). Its columns select from v = (LA, RA, LB, RB, D_L, D_R), the halves of the A label of color 0, of the B label of color 0 and of the offset. Row i applied to v is the xor of the columns whose entry is 1. With na = not pa, nb = not pb and the gate's random bit r:
 
@@ -155,16 +148,16 @@ An AND gate in steady state, with S the cycle its first pass starts:
      - A and B captured from the banks. Bank read of B when A and B share a bank, captured in cycle 3.
    * - 3 to 4
      - The labels move into the hash scheduler's next-gate slot, which the issue reserved.
-   * - S to S + 35
-     - Each engine runs three passes back to back. The scheduler forms A1, B1, A0 xor B0 and A0 xor B1 as it loads each engine's input register.
-   * - S + 37
+   * - S to S + 71
+     - The engine runs the six passes back to back. The scheduler forms A1, B1, A0 xor B0 and A0 xor B1 as it loads the engine's input register.
+   * - S + 73
      - The output label enters the output register and both record beats go to the record port.
-   * - S + 38
+   * - S + 74
      - The local write lands or parks, and the label goes to the exchange.
 
-The assembly does not keep six hash results. It holds an accumulator of five 64-bit halves and five control bits, which it sets up in the first six cycles of the gate's passes from the control-matrix columns, and into which it xors each pass's pad and bit as the pass ends. An unloaded AND gate takes about 43 cycles from issue to the output register.
+The assembly does not keep six hash results. It holds an accumulator of five 64-bit halves and five control bits, which it sets up in the first six cycles of the gate's passes from the control-matrix columns, and into which it xors each pass's pad and bit as the pass ends. An unloaded AND gate takes about 79 cycles from issue to the output register.
 
-The hash scheduler starts the next gate's passes in the cycle the last pass of the current gate ends, so the engines never idle while an AND gate waits. A slice finishes one AND gate every 36 cycles, and XOR, NOT and OUTPUT gates issue between them without a hash.
+The hash scheduler starts the next gate's passes in the cycle the last pass of the current gate ends, so the engine never idles while an AND gate waits. A slice finishes one AND gate every 72 cycles, and XOR, NOT and OUTPUT gates issue between them without a hash.
 
 Pending writes and the parking buffer
 -------------------------------------
@@ -201,9 +194,67 @@ The requirement is seven cycles. Each leg between a slice and the hub is at most
 Throughput
 ----------
 
-The port admits one gate a cycle. Two engines finish one AND gate every 36 cycles a slice, which is eight every 36 cycles or 222.2 a thousand cycles in the cluster. XOR and NOT gates need no hash.
+The port admits one gate a cycle. One engine finishes one AND gate every 72 cycles a slice, which is eight every 72 cycles or 111.1 a thousand cycles in the cluster. XOR and NOT gates need no hash. Built with two engines, a slice would finish one every 36 cycles, 222.2 a thousand cycles in the cluster.
+
+The goal of 111 leaves almost no margin, so it holds in steady state only for a stream that keeps every engine fed:
+
+* Every slice has an AND gate admitted with its inputs readable before its engine finishes the current one. An AND gate that reads the output of the AND gate just before it in the same slice waits for that label to land (about 81 cycles after the first gate's passes start), which leaves the engine idle for about 9 cycles.
+* The window of eight gates is not filled by gates that wait on one AND gate's output. Seven gates that read the output of a running AND gate fill the window, the next AND gate of that slice cannot be admitted, and admission stops for the whole cluster until the output lands.
+* The parking entries of each slice hold every write that is announced to it (see Known limits).
+
+The figure counts whole 72-cycle periods after the engines are full. From the first descriptor to the last record, filling and draining the pipeline add about 85 cycles, so the rate over a whole run approaches 111 only over about 10,000 AND gates.
 
 The requirements ask the power-virus workload to keep every bank busy each cycle. That cannot be reached: the port admits one gate a cycle, a gate makes at most three bank accesses (two reads and one local write), and each slice lands at most one exchange write a cycle, so at most about 10 of the 32 bank accesses a cycle are in use (two reads and a write to each of up to eight slices), under a third. The workload keeps its masks to the gate's own slice, since wider masks lower the AND rate (see Known limits), and prints the bank occupancy it measures, and the power analysis counts every SRAM at the required 3 mW, read every cycle.
+
+Size
+----
+
+The plan estimated about 27,000 cells a slice and 16,000 at the top, about 232,000 in the cluster. The sizing parameter is the number of hash engines a slice, which the requirements allow to be 1 or 2 after the first synthesis, and 1 brings the cluster nearest the plan. Synthesis at one engine gives the figures below (``make sizes-slice`` synthesizes each unit alone with the slice's settings). Nothing was added or removed to approach the estimate, which the measured figures replace.
+
+.. list-table:: Cells of one slice after synthesis, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - hash engine (one)
+     - 9,679
+     - 1,605
+   * - hash scheduler, without the engine
+     - 2,274
+     - 732
+   * - wire table (written bits, pending writes, parking)
+     - 10,174
+     - 2,505
+   * - assembly
+     - 4,114
+     - 512
+   * - issue window
+     - 3,021
+     - 881
+   * - label prep
+     - 1,677
+     - 308
+   * - exchange port
+     - 1,394
+     - 421
+   * - free queue
+     - 922
+     - 272
+   * - record port
+     - 891
+     - 293
+   * - label bank wrappers (four)
+     - 88
+     - 40
+   * - slice's own logic (configuration, ports)
+     - 598
+     - 423
+   * - slice
+     - 34,832
+     - 7,992
+
+The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. |SIZE_PLACED|
 
 Clocks and modes
 ----------------
@@ -240,7 +291,7 @@ Both resets are active low and asynchronous at the pins. ASAP7 has no scan flip-
 Test
 ----
 
-Every flip-flop is a scan flip-flop. A slice holds about 9,800 flip-flops and the top about 9,800 of its own, so each level has six scan chains: six in each slice, and at the top five on ``core_clk`` and one on ``fab_clk``. Every chain stays under 2,000 flip-flops, and none ends on a synchronizer's first stage. The cluster brings out all 54 chains, its own six and the six of each slice, on ``scan_in`` and ``scan_out``. Scan ports are declared in the RTL with their outputs tied low and are stitched by location after the first global placement. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+Every flip-flop is a scan flip-flop. A slice holds 7,992 flip-flops and the top 9,931 of its own (9,482 on ``core_clk`` and 449 on ``fab_clk``), so the top needs five chains on ``core_clk`` and one on ``fab_clk``. A slice keeps six chains of 1,332 flip-flops, because four would hold 1,998 each, which leaves no room under 2,000 for a change, and the six chain ports of each slice stay as they are at the cluster. Every chain stays under 2,000 flip-flops (the longest, at the top, holds 1,897), and none ends on a synchronizer's first stage. The cluster brings out all 54 chains, its own six and the six of each slice, on ``scan_in`` and ``scan_out``. Scan ports are declared in the RTL with their outputs tied low and are stitched by location after the first global placement. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 Port timing
 -----------
@@ -256,7 +307,7 @@ The cluster is a 1.6:1 rectangle made of two rows of four slices with the spine 
 * cluster width 4w + 3 x 12 um channels + 2 x 5 um margins
 * cluster height 2h + a 72 um spine + 2 x 5 um margins
 
-The first slice synthesis gives 6,932 um2 of cells and 5,618 um2 of SRAMs, so a core of 26,145 um2 at 48%. Solving 4w + 46 = 1.6 (2h + 82) with a 2.16 um core margin, rounded to the pin and row grids, gives the outlines below. The slice flow's floorplan stage builds exactly these (run ``r07_slice_whole``), with the cells and SRAMs at 47.8% of the slice's core, and the cluster's floorplan stage builds the die on them (run ``r09_cluster_grid``).
+The slice synthesis at one engine gives 5,266 um2 of cells and 5,618 um2 of SRAMs, so a core of 22,675 um2 at 48%. Solving 4w + 46 = 1.6 (2h + 82) with a 2.16 um core margin, rounded to the pin and row grids, gives the outlines below. The slice flow's floorplan stage builds exactly these, with the cells and SRAMs at 47.7% of the slice's core, and the cluster's floorplan stage builds the die on them (run ``r15_one_engine``).
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +317,17 @@ The first slice synthesis gives 6,932 um2 of cells and 5,618 um2 of SRAMs, so a 
      - Area (um2)
      - Core (um)
    * - slice
-     - 158.976 x 172.260
-     - 27,385
-     - 154.656 x 167.940 (25,973 um2)
+     - 149.904 x 160.920
+     - 24,123
+     - 145.584 x 156.600 (22,798 um2)
    * - cluster
-     - 681.912 x 426.870 (1.597:1)
-     - 291,088
-     - the whole die, with the spine from y = 177.39 to 249.48 um
+     - 645.624 x 404.190 (1.597:1)
+     - 260,955
+     - the whole die, with the spine from y = 166.05 to 238.14 um
 
-Slices 0 to 3 form the south row from west to east and 4 to 7 the north row, mirrored about the x axis so that every slice's pins face the spine. Inside a slice the four SRAMs sit in a row along the far edge, each with a 10 um routing channel on its pin side, and the two engines sit in a band beside the spine edge. Label prep lies between banks and engines, and issue, assembly and the ports along the spine edge, where all signal pins are.
+The spine keeps its 72 um. Its global route over the slice abstracts has no overflow, and uses 72.5% of M4 and 64.6% of M6 beside the keep-out and 52.7% and 44.4% at the hub (run ``r15_one_engine``).
+
+Slices 0 to 3 form the south row from west to east and 4 to 7 the north row, mirrored about the x axis so that every slice's pins face the spine. Inside a slice the four SRAMs sit in a row along the far edge, each with a 10 um routing channel on its pin side, and the engine sits in a band beside the spine edge, 90 um wide and centred on it, since a round's wires reach across the whole state and a band stretched over the full width ran out of horizontal tracks. Label prep lies between the banks and the engine, and issue, assembly and the ports along the spine edge, where all signal pins are.
 
 The west end of the spine holds descriptor steering, INPUT pairing and random bits beside the west pins. The exchange hub sits in the middle and the record merge at the east end beside the east pins. The AHB-Lite registers and clock-domain wrappers sit at the middle of the spine's south side, and their pins on the south edge reach them on M7 over a south-row slice. The voltage and process monitor's keep-out is a 20 x 20 um box centered a third of the way in from the west edge, in the north half of the spine, with a placement blockage and routing blockages on M1 to M7, and no bump above it.
 
@@ -283,7 +336,7 @@ Power grid
 
 Each slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has its own M1, M2, M5 and M6 grid in the spine, and M7 straps over the whole cluster that land on the slices' M6 pins, one pair every 5.4 um to match the slices' M6 pitch. M8 and M9 carry power alone, so they are dense meshes: M8 straps 2 um wide (the layer's widest) in pairs at a 6 um pitch, and M9 straps 4 um wide in pairs at a 12.5 um pitch.
 
-The bumps sit at a 50 um pitch in a checkerboard of VDD and VSS, 52 of each, centred on the keep-out so that none lies above it. Every bump column therefore carries both nets, and no point of the cluster is more than about 50 um from a bump of either net. Under each column a VDD strap runs west of the centre line and a VSS strap east of it, so every pad covers one whole M9 strap of its own net. The keep-out cuts M1 to M7 only, and the M8 and M9 meshes carry the current past it.
+The bumps sit at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, centred on the keep-out so that none lies above it. Every bump column therefore carries both nets. The array runs in 7 rows from y = 45 to 345 um and 12 columns, and keeps bumps 10 um clear of the die edge, so a row or column that would fall nearer is left out. Inside the array every point is within about 50 um of a bump of each net, but the strips along the north and east edges are about 59 and 52 um wide, and the north-east corner is 122 um from the nearest VDD bump. Under each column a VDD strap runs west of the centre line and a VSS strap east of it, so every pad covers one whole M9 strap of its own net. The keep-out cuts M1 to M7 only, and the M8 and M9 meshes carry the current past it.
 
 The static IR limit is 3% of the supply at 1.25 times the power-virus power, so 2.4% at the workload's own power, and 2% at every clock buffer and clock gate, so 1.6%. The drops of the two levels add. The cluster grid keeps 1.2% and the slice 0.6%, which meets 2.4% anywhere, and the project's own script holds the sum at every clock cell to 1.6%. For IR each SRAM counts exactly 3 mW, read every cycle. The kit's SRAM Liberty already charges about 3 mW of clock power, so the power analysis reads a run-time copy of it without its power groups and adds the 3 mW.
 
@@ -302,7 +355,7 @@ Known limits
 
 The parking buffer has eight entries a slice and every write to a slice holds one from admission until it lands. A stream of AND gates whose masks reach k slices holds about 51 k entries-cycles a gate, so the 222 AND gates a thousand cycles hold only while k is at most five. Wider masks lower the rate towards about 157 for full masks. The power-virus workload keeps its masks to the gate's own slice.
 
-A write that is due lands ahead of a read in its bank. A host that sends INPUT labels to one bank of one slice every cycle can hold off a read of that bank for as long as it keeps sending.
+A write that is due lands ahead of a read in its bank, except in the cycle after a chosen gate lost that bank, so a stream of INPUT labels into one bank delays a ready gate by at most 4n + 2 cycles (n older ready gates, at most 30 cycles), as :doc:`interface` derives. The same held cycles and the destination's other landings count as contention for the exchange's six-cycle latency.
 
 References
 ----------
