@@ -13,3 +13,4 @@ include tb/bench.mk
 include ci.mk
 include scripts/checks.mk
 include signoff.mk
+include flow/handoff.mk

@@ -26,23 +26,3 @@ signoff-cluster: final-cluster gds-cluster views-cluster sram-view
 
 # The project's own layout, timing and simulation checks
 own-checks: layout-checks sim-checks
-
-# Hand-off views of both levels
-# GDS, netlist, parasitics, abstract, a timing view a corner and the constraints of each mode, gathered by level.
-HANDOFF = $(BUILD)/handoff
-
-# $(1) top, $(2) build folder
-define handoff_level
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/9_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/9_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(2)/views/$(1).lef $(2)/views/$(1)_ss.lib $(2)/views/$(1)_tt.lib $(2)/views/$(1)_ff.lib $(HANDOFF)/$(1)/
-	cp constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
-endef
-
-.PHONY: handoff
-handoff: gds-slice views-slice gds-cluster views-cluster
-	$(call handoff_level,$(SLICE_TOP),$(SLICE_BUILD))
-	$(call handoff_level,$(CLUSTER_TOP),$(CLUSTER_BUILD))
-	@echo "handoff: views of $(SLICE_TOP) and $(CLUSTER_TOP) in $(HANDOFF)"
