@@ -59,6 +59,9 @@
    "tb/gce_cluster_tb.sv"
   ],
   "inc": [],
+  "defines": [
+   "GCE_BANK_COUNT"
+  ],
   "plusargs": [
    "+test=random +seed=1",
    "+test=exchange +seed=2",

@@ -47,6 +47,9 @@
    "tb/gce_cluster_tb.sv"
   ],
   "inc": [],
+  "defines": [
+   "GCE_BANK_COUNT"
+  ],
   "instance": "dut.u_slice_0",
   "plusargs": [
    "+test=random +seed=1",

@@ -20,4 +20,20 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef GCE_BANK_COUNT
+  // Count accesses by instance path for the cluster bench, which compares them with the accesses its gates imply
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    gce_tb_pkg::bank_register(path);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      gce_tb_pkg::bank_access(path, we_in);
+    end
+  end
+`endif
+
 endmodule

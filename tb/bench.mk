@@ -12,6 +12,9 @@ BENCH_SOURCES = tb/gce_tb_pkg.sv tb/gce_cluster_tb.sv
 BENCH_INCLUDES := tb/gce_cluster_tb_tests.svh
 BENCH_DATA := tests/cases/hash_engine.vec tests/cases/garble_and.vec tests/cases/reuse.memh
 
+# The SRAM model counts its accesses for the bench's bank check
+BENCH_DEFINES := +define+GCE_BANK_COUNT
+
 # One entry a run: plusargs without the plus, joined by commas
 BENCH_RUNS := \
   test=random,seed=1 \
@@ -38,7 +41,8 @@ BENCH_JUDGE = if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! g
 $(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR) --binary --timing --assert -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD)/verilator $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES)
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD)/verilator $(BENCH_DEFINES) \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES)
 
 # Every run in Verilator
 bench: $(BENCH_BUILD)/verilator/V$(BENCH_TOP) $(BENCH_DATA)
@@ -59,8 +63,8 @@ bench-four-state: $(BENCH_DATA)
 	for run in $(BENCH_RUNS); do \
 	  $(BENCH_PLUSARGS); $(BENCH_START); log=$(BENCH_BUILD)/four-state-$$run.log; \
 	  echo "bench-four-state: running $$run"; \
-	  $(call SIM_BENCH_RUN,$(BENCH_TOP),$(BENCH_BUILD)/four-state,$(BENCH_JOBS)) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) \
-	    $$start $$plusargs > $$log 2>&1; \
+	  $(call SIM_BENCH_RUN,$(BENCH_TOP),$(BENCH_BUILD)/four-state,$(BENCH_JOBS)) $(BENCH_DEFINES) $(BENCH_CELLS) $(BENCH_RTL) \
+	    $(BENCH_SOURCES) $$start $$plusargs > $$log 2>&1; \
 	  $(BENCH_JUDGE); \
 	done; \
 	exit $$status

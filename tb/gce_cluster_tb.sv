@@ -208,10 +208,25 @@ module gce_cluster_tb;
   longint admitted_total;
   longint admitted_and;
   longint admitted_accesses;
+  longint admitted_exchange;
   longint records_received;
   longint colors_received;
   longint and_records_checked;
   logic [127:0] last_accepted;
+
+  // Bank accesses that the gates since the last core reset imply
+  longint implied_reads [SLICES][4];
+  longint implied_writes [SLICES][4];
+
+  function automatic void bank_counts_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        implied_reads[s][b] = 0;
+        implied_writes[s][b] = 0;
+      end
+    end
+    bank_clear();
+  endfunction
 
   task automatic model_reset_labels();
     for (int s = 0; s < SLICES; s++) begin
@@ -268,6 +283,9 @@ module gce_cluster_tb;
     d = decode(word);
     admitted_total++;
     admitted_accesses += implied_accesses(d);
+    if (d.opcode <= OP_NOT) begin
+      admitted_exchange += popcount8(d.mask & ~(8'd1 << d.slice));
+    end
     last_accepted = word;
     if (d.opcode > OP_OUTPUT) begin
       model_bad_opcode = 1'b1;
@@ -298,6 +316,14 @@ module gce_cluster_tb;
     end
     if ((d.opcode == OP_AND || d.opcode == OP_NOT) && model_config_unsettled) begin
       known = 1'b0;
+    end
+
+    // Reads of a gate that issues
+    if (issues && d.opcode != OP_INPUT) begin
+      implied_reads[d.slice][d.wire_a[9:8]]++;
+      if ((d.opcode == OP_XOR || d.opcode == OP_AND) && d.wire_b != d.wire_a) begin
+        implied_reads[d.slice][d.wire_b[9:8]]++;
+      end
     end
 
     // A gate that never issues holds its reads for ever
@@ -379,6 +405,7 @@ module gce_cluster_tb;
           if (issues && !model_blocked[s][d.wire_out] && model_state[s][d.wire_out] != HELD) begin
             model_state[s][d.wire_out] = known ? CLEAN : UNKNOWN;
             model_label[s][d.wire_out] = result;
+            implied_writes[s][d.wire_out[9:8]]++;
           end else begin
             model_state[s][d.wire_out] = HELD;
           end
@@ -848,6 +875,7 @@ module gce_cluster_tb;
     core_reset_rise = core_cycle;
     model_drop_optional();
     model_reset_labels();
+    bank_counts_clear();
     record_half = 1'b0;
     core_flush = 1'b0;
   endtask
@@ -946,6 +974,51 @@ module gce_cluster_tb;
     if (status[15:8] !== 8'h00) begin
       error($sformatf("%s: STATUS.stalled is %h with no held gate", what, status[15:8]));
     end
+    check_bank_counts(what);
+  endtask
+
+  // Compare every SRAM's reads and writes with the model
+  task automatic check_bank_counts(string what);
+    int slice_of;
+    int bank_of;
+    bit placed [SLICES][4];
+    longint reads;
+    longint writes;
+    int differ;
+
+    if (bank_reads.num() != 4 * SLICES) begin
+      error($sformatf("%s: %0d label SRAMs count their accesses, expected %0d (build with GCE_BANK_COUNT)", what,
+                      bank_reads.num(), 4 * SLICES));
+      return;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        placed[s][b] = 1'b0;
+      end
+    end
+    differ = 0;
+    reads = 0;
+    writes = 0;
+    foreach (bank_reads[path]) begin
+      slice_of = number_after(path, "u_slice_");
+      bank_of = number_after(path, "bank");
+      if (slice_of < 0 || slice_of >= SLICES || bank_of < 0 || bank_of > 3 || placed[slice_of][bank_of]) begin
+        error($sformatf("%s: no slice and bank for the SRAM at %s", what, path));
+        return;
+      end
+      placed[slice_of][bank_of] = 1'b1;
+      reads += bank_reads[path];
+      writes += bank_writes[path];
+      if (bank_reads[path] != implied_reads[slice_of][bank_of]
+          || bank_writes[path] != implied_writes[slice_of][bank_of]) begin
+        error($sformatf("%s: slice %0d bank %0d made %0d reads and %0d writes, the gates imply %0d and %0d", what,
+                        slice_of, bank_of, bank_reads[path], bank_writes[path], implied_reads[slice_of][bank_of],
+                        implied_writes[slice_of][bank_of]));
+        differ++;
+      end
+    end
+    $display("%s: %0d bank reads and %0d bank writes, %0d of %0d banks as the gates imply", what, reads, writes,
+             4 * SLICES - differ, 4 * SLICES);
   endtask
 
   // Gate stream generator, with its own view of which labels are readable
@@ -1144,6 +1217,7 @@ module gce_cluster_tb;
     admitted_total = 0;
     admitted_and = 0;
     admitted_accesses = 0;
+    admitted_exchange = 0;
     records_received = 0;
     colors_received = 0;
     and_records_checked = 0;

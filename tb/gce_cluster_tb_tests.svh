@@ -342,6 +342,132 @@
     desc_valid_pct = 90;
     random_stream(400, "same-bank inputs");
     expect_idle("after same-bank gates");
+    bank_flood();
+    expect_idle("after the bank flood");
+  endtask
+
+  // Reads of a bank that INPUT labels flood every cycle
+
+  // On some slices the flood leaves one landing cycle in nine free, so the release is tried at nine phases of it
+  localparam int FLOOD_LENGTH = 200;
+  localparam int FLOOD_SETTLE = 40;
+  localparam int FLOOD_PHASES = 9;
+
+  // Labels that the flood tests read, at entries 3 and 5 of each bank in every slice
+  function automatic int flood_label(int bank, bit second);
+    return 256 * bank + (second ? 5 : 3);
+  endfunction
+
+  // Gates of one slice that wait for their color path while older gates fill it, then read a bank that INPUT labels
+  // flood when length is not 0. Other slices fill the shared part of the path first when crowd is set. Returns the
+  // cycles from the release of color_ready to the last one's color beat.
+  task automatic held_probes(int here, int bank, descriptor_t probes [$], bit crowd, int length, int phase,
+                             output int cycles);
+    descriptor_t last;
+    int last_index;
+    longint released;
+    longint limit;
+
+    // Hold the color port, and fill the shared color path, then the slice's own
+    color_ready_pct = 0;
+    repeat (2) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      if (crowd && s != here) begin
+        for (int k = 0; k < 3; k++) begin
+          send(make_gate(OP_OUTPUT, s, flood_label((bank + 2) % 4, 1'b1), 0, 0, 0, next_gate()));
+        end
+      end
+    end
+    for (int k = probes.size(); k < 8; k++) begin
+      send(make_gate(OP_OUTPUT, here, flood_label((bank + 2) % 4, 1'b1), 0, 0, 0, next_gate()));
+    end
+    foreach (probes[i]) begin
+      send(probes[i]);
+    end
+    last = probes[$];
+    last_index = desc_accept_cycle.size() + desc_queue.size() - 1;
+    for (int i = 0; i < length; i++) begin
+      send(make_gate(OP_INPUT, 0, 0, 0, 256 * bank + 16 + i % 240, 8'd1 << here, next_gate()), rnd128(RNG_TEST));
+    end
+
+    // Release the color port once the flood has settled
+    while (desc_accept_cycle.size() <= last_index) begin
+      @(posedge core_clk);
+    end
+    repeat (FLOOD_SETTLE + phase) @(posedge core_clk);
+    released = core_cycle;
+    color_ready_pct = 100;
+    limit = released + 2000;
+    while (!color_cycle_of.exists(last.gate) && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (!color_cycle_of.exists(last.gate)) begin
+      error($sformatf("bank flood: no color beat of %s", describe(last)));
+      cycles = 0;
+      return;
+    end
+    cycles = int'(color_cycle_of[last.gate] - released);
+    if (length > 0 && desc_queue.size() == 0) begin
+      error("bank flood: the INPUT labels ran out before the color beat, so the flood did not last");
+    end
+    drain();
+  endtask
+
+  // The rule behind the bound: once the gate that a slice has chosen to issue loses a bank to a landing, landings into
+  // its banks wait a cycle, and with no older gate ready it issues in that cycle. The probe becomes ready when its
+  // color path frees, after the older gates of its slice have taken the path, and in the same cycle with or without
+  // the flood, so under the flood its color beat may come one cycle later at most.
+  task automatic bank_flood();
+    int here;
+    int bank;
+    int alone;
+    int flooded;
+    int worst;
+    descriptor_t probes [$];
+
+    desc_valid_pct = 100;
+    label_valid_pct = 100;
+    rec_ready_pct = 100;
+    for (int b = 0; b < 4; b++) begin
+      gen_input(flood_label(b, 1'b0), 8'hFF);
+      gen_input(flood_label(b, 1'b1), 8'hFF);
+    end
+    drain();
+
+    // An OUTPUT alone, then under the flood at each phase of its landings
+    here = rnd_range(RNG_TEST, 0, SLICES - 1);
+    bank = rnd_range(RNG_TEST, 0, 3);
+    probes.push_back(make_gate(OP_OUTPUT, here, flood_label(bank, 1'b0), 0, 0, 0, next_gate()));
+    held_probes(here, bank, probes, 1'b0, 0, 0, alone);
+    worst = 0;
+    for (int phase = 0; phase < FLOOD_PHASES; phase++) begin
+      probes[0].gate = next_gate();
+      held_probes(here, bank, probes, 1'b0, FLOOD_LENGTH, phase, flooded);
+      $display("bank flood: released %0d cycles later, color beat after %0d cycles", phase, flooded);
+      worst = (flooded - alone > worst) ? flooded - alone : worst;
+    end
+    $display("bank flood of slice %0d bank %0d: color beat %0d cycles after the release alone, up to %0d more flooded",
+             here, bank, alone, worst);
+    if (worst > 1) begin
+      error($sformatf("bank flood: an OUTPUT of slice %0d bank %0d is %0d cycles late under the flood, %s", here, bank,
+                      worst, "and the bound is 1, the one landing it may lose"));
+    end
+
+    // In every slice, XOR gates that lose the flooded bank while their other input lies in each other bank; the bank
+    // counts show any read made for a gate that did not issue
+    for (here = 0; here < SLICES; here++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        bank = (here + phase) % 4;
+        probes.delete();
+        for (int k = 1; k < 4; k++) begin
+          probes.push_back(make_gate(OP_XOR, here, flood_label(bank, 1'b0), flood_label((bank + k) % 4, 1'b1), 0, 0,
+                                     next_gate()));
+        end
+        probes.push_back(make_gate(OP_OUTPUT, here, flood_label(bank, 1'b1), 0, 0, 0, next_gate()));
+        held_probes(here, bank, probes, 1'b1, FLOOD_LENGTH / 2, phase, flooded);
+      end
+      $display("bank flood: XOR gates of slice %0d lost flooded banks with their other input in each other bank", here);
+    end
   endtask
 
   // Local writes and exchange writes into one bank, and AND outputs all in bank 0
@@ -422,8 +548,8 @@
       span = int'(last_record[s] - first_record[s]);
       $display("slice %0d: %0d AND gates with bank-0 outputs, %0d cycles from first to last record", s, count[s],
                span);
-      if (count[s] != ands || span > 36 * (ands - 1) + 4) begin
-        error($sformatf("slice %0d finishes %0d AND gates in %0d cycles, more than one every 36", s, count[s], span));
+      if (count[s] != ands || span > 72 * (ands - 1) + 4) begin
+        error($sformatf("slice %0d finishes %0d AND gates in %0d cycles, more than one every 72", s, count[s], span));
       end
     end
     expect_idle("after bank-0 AND gates");
@@ -1213,101 +1339,161 @@
 
   // Power-virus workload
 
+  // Wire of the n-th label of the workload's pool, which turns over every bank
+  function automatic int pool_wire(int n);
+    return 256 * (n % 4) + (n / 4) % 128;
+  endfunction
+
+  // Label from the pool that was written between 24 and 71 labels ago, so that it has landed
+  function automatic int pool_pick(int written);
+    return pool_wire(written - 24 - rnd_range(RNG_TEST, 0, 47));
+  endfunction
+
+  // A slice's next AND gate is queued this many cycles after each of its records, about 50 cycles before its engine
+  // needs it. The gate may wait behind XOR gates that lack parking entries, and every cycle earlier holds its own
+  // parking entries a cycle longer.
+  localparam int WORKLOAD_AND_DELAY = 20;
+
   task automatic test_workload();
     int periods;
     int warm;
-    int pool_next;
-    int written [SLICES][$];
-    int fresh [$];
-    int address;
-    int here;
-    int slot;
+    int width;
+    int per_slice;
+    int written;
+    int xors;
+    int ands;
+    int seen;
+    int due_slice;
+    int and_wire;
+    int and_queued [SLICES];
+    int and_finished [SLICES];
+    longint and_due [SLICES];
+    logic [7:0] mask;
+    longint first_record;
     longint window_start;
     longint window_end;
-    longint and_start;
+    longint records_start;
     longint accesses_start;
+    longint exchange_start;
     longint admitted_start;
-    int wide_pct;
     longint and_in_window;
     longint accesses;
-    descriptor_t d;
+    longint beats;
+    longint descriptors;
     real rate;
     real occupancy;
+    real exchange_rate;
 
     model_random = 2;
     start();
     random_config();
-    gen_reset(8);
     if (!$value$plusargs("periods=%d", periods)) begin
       periods = 60;
     end
-    warm = 12;
-    if (!$value$plusargs("wide_pct=%d", wide_pct)) begin
-      wide_pct = 0;
+    // Keep AND outputs in their own slice by default
+    // Every AND destination holds a parking entry for about 100 cycles, which the full-mask XOR gates then lack, so
+    // width 1 gives twice the bank accesses and exchange beats of width 4, the widest that still meets 111.
+    if (!$value$plusargs("and_mask_width=%d", width)) begin
+      width = 1;
     end
+    if (width < 1 || width > SLICES) begin
+      error($sformatf("AND mask width %0d is not 1 to %0d", width, SLICES));
+      return;
+    end
+    warm = 6;
+    per_slice = warm + periods + 4;
+    $display("workload: AND masks of %0d slices", width);
 
-    // Sources in every slice, then each 36-cycle period: 8 AND, 8 INPUT and 20 XOR with full masks
-    pool_next = 0;
-    for (int i = 0; i < 16; i++) begin
-      address = 256 * (i % 3) + 128 + i;
-      gen_input(address, 8'hFF);
-      fresh.push_back(address);
+    // Fill the pool in every slice
+    for (written = 0; written < 72; written++) begin
+      gen_input(pool_wire(written), 8'hFF);
     end
-    for (int p = 0; p < periods + warm + 6; p++) begin
-      for (slot = 0; slot < 36; slot++) begin
-        here = slot % SLICES;
-        address = 256 * (pool_next % 3) + pool_next / 3 % 120;
-        pool_next++;
-        if (slot % 9 == 0 || slot % 9 == 4) begin
-          here = (slot / 9) * 2 + (slot % 9 == 4 ? 1 : 0);
-          d = make_gate(OP_AND, here, fresh[rnd_range(RNG_TEST, 0, 15)], fresh[rnd_range(RNG_TEST, 0, 15)],
-                        768 + (p % 32) * 8 + here, 8'd1 << here, next_gate());
-          send(d);
-        end else if (slot % 9 == 2 || slot % 9 == 6) begin
-          gen_input(address, 8'hFF);
-          fresh.push_back(address);
-          void'(fresh.pop_front());
-        end else if (chance(RNG_TEST, wide_pct)) begin
-          d = make_gate(OP_XOR, here, fresh[rnd_range(RNG_TEST, 0, 15)], fresh[rnd_range(RNG_TEST, 0, 15)], address,
-                        8'hFF, next_gate());
-          send(d);
-          fresh.push_back(address);
-          void'(fresh.pop_front());
-        end else begin
-          d = make_gate(OP_XOR, here, fresh[rnd_range(RNG_TEST, 0, 15)], fresh[rnd_range(RNG_TEST, 0, 15)],
-                        address, 8'd1 << here, next_gate());
-          send(d);
-        end
-      end
-    end
-
-    // Measure over whole periods once the engines are full
-    wait_admitted(admitted_total + 36 * warm);
-    @(posedge core_clk);
-    window_start = core_cycle;
-    window_end = window_start + 36 * periods;
-    and_start = records_received;
-    accesses_start = admitted_accesses;
-    admitted_start = admitted_total;
-    while (core_cycle < window_end) begin
-      @(posedge core_clk);
-    end
-    and_in_window = (records_received - and_start) / 2;
-    admitted_start = admitted_total - admitted_start;
-    accesses = admitted_accesses - accesses_start;
     drain();
 
-    rate = real'(and_in_window) * 1000.0 / real'(36 * periods);
-    occupancy = real'(accesses) * 100.0 / real'(32 * 36 * periods);
-    $display("workload: %0d AND gates, %0d descriptors and %0d implied bank accesses in %0d cycles", and_in_window,
-             admitted_start, accesses, 36 * periods);
+    // Two AND gates a slice in flight, and full-mask XOR gates in every other port cycle
+    xors = 0;
+    ands = 0;
+    seen = record_slices.size();
+    first_record = -1;
+    window_start = -1;
+    window_end = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      and_queued[s] = 0;
+      and_finished[s] = 0;
+      and_due[s] = core_cycle;
+    end
+    while (ands < SLICES * per_slice || core_cycle < window_end || window_end < 0) begin
+      @(posedge core_clk);
+      while (seen < record_slices.size()) begin
+        and_finished[record_slices[seen]]++;
+        and_due[record_slices[seen]] = core_cycle + WORKLOAD_AND_DELAY;
+        if (first_record < 0) begin
+          first_record = core_cycle;
+          window_start = first_record + 72 * warm;
+          window_end = window_start + 72 * periods;
+          $display("workload: first record in cycle %0d, measuring from cycle %0d to %0d", first_record, window_start,
+                   window_end);
+        end
+        seen++;
+      end
+
+      // Measure over whole periods once every engine is busy
+      if (core_cycle == window_start) begin
+        records_start = records_received;
+        accesses_start = admitted_accesses;
+        exchange_start = admitted_exchange;
+        admitted_start = admitted_total;
+      end
+      if (core_cycle == window_end) begin
+        and_in_window = (records_received - records_start) / 2;
+        accesses = admitted_accesses - accesses_start;
+        beats = admitted_exchange - exchange_start;
+        descriptors = admitted_total - admitted_start;
+      end
+
+      if (desc_queue.size() >= 2) begin
+        continue;
+      end
+      due_slice = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (and_queued[s] - and_finished[s] < 2 && and_queued[s] < per_slice && and_due[s] <= core_cycle
+            && (due_slice < 0 || and_due[s] < and_due[due_slice])) begin
+          due_slice = s;
+        end
+      end
+      if (due_slice >= 0) begin
+        mask = '0;
+        for (int k = 0; k < width; k++) begin
+          mask[(due_slice + k) % SLICES] = 1'b1;
+        end
+        and_wire = 256 * (ands % 4) + 128 + ands / 4 % 128;
+        send(make_gate(OP_AND, due_slice, pool_pick(written), pool_pick(written), and_wire, mask, next_gate()));
+        and_queued[due_slice]++;
+        ands++;
+      end else begin
+        send(make_gate(OP_XOR, xors % SLICES, pool_pick(written), pool_pick(written), pool_wire(written), 8'hFF,
+                       next_gate()));
+        written++;
+        xors++;
+      end
+    end
+    drain();
+
+    rate = real'(and_in_window) * 1000.0 / real'(72 * periods);
+    occupancy = real'(accesses) * 100.0 / real'(32 * 72 * periods);
+    exchange_rate = real'(beats) / real'(72 * periods);
+    $display("workload: %0d AND gates, %0d descriptors, %0d implied bank accesses and %0d exchange beats in %0d cycles",
+             and_in_window, descriptors, accesses, beats, 72 * periods);
     $display("FIGURE and_gates_per_kcycle %0.1f", rate);
     $display("FIGURE bank_occupancy_pct %0.1f", occupancy);
+    $display("FIGURE exchange_beats_per_cycle %0.2f", exchange_rate);
     $display("FIGURE cycles %0d", core_cycle);
-    if (and_in_window < 8 * periods) begin
-      error($sformatf("%0d AND gates in %0d periods of 36 cycles, fewer than 8 a period", and_in_window, periods));
+    if (rate < 111.0) begin
+      error($sformatf("%0d AND gates in %0d periods of 72 cycles, %0.1f a thousand cycles, under 111", and_in_window,
+                      periods, rate));
     end
     check_random_bits();
+    expect_idle("after the workload");
   endtask
 
   // Every AND gate's bit, inferred from its record, comes from the words supplied, one bit a gate from bit 0 up

@@ -269,6 +269,42 @@ package gce_tb_pkg;
     return and_finish(a0, b0, delta, r, and_hashes(a0, b0, delta, gate, tweak_base));
   endfunction
 
+  // Accesses of every label SRAM instance, which the SRAM model counts when built with GCE_BANK_COUNT
+  longint bank_reads [string];
+  longint bank_writes [string];
+
+  function automatic void bank_register(string name);
+    bank_reads[name] = 0;
+    bank_writes[name] = 0;
+  endfunction
+
+  function automatic void bank_access(string name, logic write);
+    if (write === 1'b1) begin
+      bank_writes[name]++;
+    end else begin
+      bank_reads[name]++;
+    end
+  endfunction
+
+  function automatic void bank_clear();
+    foreach (bank_reads[name]) begin
+      bank_reads[name] = 0;
+      bank_writes[name] = 0;
+    end
+  endfunction
+
+  // Number that follows the last occurrence of a key in an instance path, or -1
+  function automatic int number_after(string path, string key);
+    int found;
+    found = -1;
+    for (int i = path.len() - key.len() - 1; i >= 0 && found < 0; i--) begin
+      if (path.substr(i, i + key.len() - 1) == key && path[i + key.len()] inside {["0":"9"]}) begin
+        found = int'(path[i + key.len()]) - int'("0");
+      end
+    end
+    return found;
+  endfunction
+
   // Record beats of an AND gate
   function automatic logic [255:0] record_beats(garbled_t g, logic [2:0] slice, logic [9:0] wire_out,
                                                 logic [31:0] gate);
