@@ -27,7 +27,7 @@ ci-layout: $(CI_LAYOUT_STEPS)
 
 # Reference model self-tests and their faults
 ci-model:
-	$(MAKE) model
+	$(MAKE) model-selftest
 	$(MAKE) model-fault
 
 # Unit benches of the hash engine and the slice
