@@ -290,7 +290,7 @@ Known limits
 
 :doc:`spec` gives each limit with its figures.
 
-* Every write to a slice holds one of its eight parking entries from admission until it lands, so wide output masks lower the AND rate. The power-virus workload keeps its masks to the gate's own slice.
+* Every write to a slice holds one of its eight parking entries from admission until it lands, so wide output masks lower the AND rate. The power-virus workload keeps its AND masks to the gate's own slice and sends full-mask XOR gates between them, which gives the most activity.
 * A stream of INPUT labels into one bank can delay a ready gate's read by a bounded number of cycles.
 * The cluster draws one random bit for each AND gate and uses it for both dicing coefficients of the scheme, which halves the randomness that masks the control bits.
 * The power-virus workload cannot keep every bank busy each cycle. At most about 10 of the 32 bank accesses a cycle are in use.

@@ -358,9 +358,9 @@ Reads and writes of one wire address in one slice take effect in descriptor orde
 
 A gate whose input address has no older pending write and has never been written in its slice since the last core reset waits in the window until the next core reset. ``STATUS.stalled`` shows the slice while it holds a gate and has issued none for the last 1,024 cycles, so the bit falls again if the slice issues another gate. Later writes of that address to that slice never land, their readers wait too, and the window and parking entries they hold can stop admission for the whole cluster.
 
-Each slice has a window of eight gates, and issues a gate once both its inputs are readable and the memory banks and the hash engines or output path it needs are free. Gates of one slice issue in any order that these rules allow, oldest first among those ready. An exchange write that arrives while its address is still read by an older gate is held in the slice's parking buffer, which has room for every pending write that the cluster admitted, so the exchange never waits for a slice.
+Each slice has a window of eight gates. In each cycle it chooses the oldest gate whose inputs are readable and whose hash engine or output path is free, and issues it unless a write that may land in that cycle claims one of its banks. No other gate issues in that cycle, even one whose banks are free. Gates of one slice therefore issue in any order that these rules allow, oldest first among those ready. An exchange write that arrives while its address is still read by an older gate is held in the slice's parking buffer, which has room for every pending write that the cluster admitted, so the exchange never waits for a slice.
 
-Each slice has four label banks with one access a cycle each. A write that is due lands ahead of a read in the same bank, with one exception that bounds the wait of a read. When the gate that a slice has chosen to issue loses one of its banks to a landing, landings into every bank that gate reads wait in their parking entries for the next cycle, so that gate issues in the next cycle unless an older gate becomes ready and is chosen instead. A gate that is ready to issue therefore waits at most 4n + 2 cycles for its banks, however many writes arrive, where n is the number of older gates in its window that are ready or become ready meanwhile (at most seven, so at most 30 cycles). Each such older gate can take a cycle in which it loses a bank, a cycle in which it issues, a cycle for its second read when its inputs share a bank, and a cycle in which it displaces a gate that had just lost. With no older gate ready, a gate that loses its bank issues in the next cycle. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write waits that cycle. A gate whose two inputs are the same address reads once.
+Each slice has four label banks with one access a cycle each, and lands at most one write a cycle. A write that is due claims its bank ahead of a read, and the read waits even in a cycle where another write lands instead and the bank stays unused. One exception bounds the wait of a read. When the gate that a slice has chosen to issue loses one of its banks to a landing, landings into every bank that gate reads wait in their parking entries for the next cycle, so that gate issues in the next cycle unless an older gate becomes ready and is chosen instead. A gate that is ready to issue therefore waits at most 4n + 2 cycles for its banks, however many writes arrive, where n is the number of older gates in its window that are ready or become ready meanwhile (at most seven, so at most 30 cycles). Each such older gate can take a cycle in which it loses a bank, a cycle in which it issues, a cycle for its second read when its inputs share a bank, and a cycle in which it displaces a gate that had just lost. With no older gate ready, a gate that loses its bank issues in the next cycle. A gate whose two inputs lie in one bank reads them in two consecutive cycles and holds that bank for the second one, so a write into that bank waits that cycle, and no gate issues in it. A gate whose two inputs are the same address reads once.
 
 The label exchange takes one label a cycle from each slice and gives one label a cycle to each slice. Each destination grants its sources in round-robin order. A source with several destinations holds its label until every destination has taken it. Labels from one source reach one destination in the order sent. Absent contention, a label written by a gate in one slice can be read by a gate in any other slice six cycles after it is in the writing slice's output register. Contention here includes the destination's own landings and bank: a slice lands one write a cycle, parked labels first, so each earlier landing in that slice, and each cycle in which the bank is held for a read that lost it, delays the label by a cycle.
 

@@ -162,9 +162,11 @@ The hash scheduler starts the next gate's passes in the cycle the last pass of t
 Pending writes and the parking buffer
 -------------------------------------
 
-Every slice sees every descriptor, so each slice knows all reads and writes of its own copy of each address in descriptor order. A slice keeps a table of pending writes, one entry for each write that the top has announced to it and that has not landed. Each entry holds the address, the write tag, the label once it has arrived (the parking buffer), a link to the newest older pending write of the same address, and the set of older gates in the window that still have to read that address. A gate's input links to the newest older pending write of its address when the gate enters the window. The entry lands when its label is present, its older write has landed and its set of readers is empty. A read counts as done when the memory has accepted it, so a gate whose second operand is read in cycle 1 still holds back a write of that address in cycle 1. The written bits, one for each of the 1,024 addresses, mark the addresses that have ever landed since the last core reset.
+Every slice sees every descriptor, so each slice knows all reads and writes of its own copy of each address in descriptor order. A slice keeps a table of pending writes, one entry for each write that the top has announced to it and that has not landed. Each entry holds the address, the write tag, the label once it has arrived (the parking buffer), a link to the newest older pending write of the same address, and the set of older gates in the window that still have to read that address. A gate's input links to the newest older pending write of its address when the gate enters the window. The entry lands when its label is present, its older write has landed, its set of readers is empty and its bank is neither held for a second read nor held for a chosen gate that lost it (see the order rules in :doc:`interface`). A slice lands one entry a cycle, parked labels first, then the exchange, then the local write. A read counts as done when the memory has accepted it, so a gate whose second operand is read in cycle 1 still holds back a write of that address in cycle 1. The written bits, one for each of the 1,024 addresses, mark the addresses that have ever landed since the last core reset.
 
 Because each entry has its own storage, an output label always has a place to go, and no gate ever waits for a younger one. The oldest gate in the cluster can always finish, which rules out deadlock. The top sizes the parking buffer by credits: eight entries a slice, and 64 write tags, which is the sum over the slices.
+
+These rules were model-checked in Murphi after the RTL was written, at the smallest sizes at which requests collide, and :doc:`ordering` gives the models, what they check and leave out, and what they found.
 
 Exchange latency
 ----------------
@@ -204,7 +206,51 @@ The goal of 111 leaves almost no margin, so it holds in steady state only for a 
 
 The figure counts whole 72-cycle periods after the engines are full. From the first descriptor to the last record, filling and draining the pipeline add about 85 cycles, so the rate over a whole run approaches 111 only over about 10,000 AND gates.
 
-The requirements ask the power-virus workload to keep every bank busy each cycle. That cannot be reached: the port admits one gate a cycle, a gate makes at most three bank accesses (two reads and one local write), and each slice lands at most one exchange write a cycle, so at most about 10 of the 32 bank accesses a cycle are in use (two reads and a write to each of up to eight slices), under a third. The workload keeps its masks to the gate's own slice, since wider masks lower the AND rate (see Known limits), and prints the bank occupancy it measures, and the power analysis counts every SRAM at the required 3 mW, read every cycle.
+The requirements ask the power-virus workload to keep every bank busy each cycle. That cannot be reached: the port admits one gate a cycle, a gate makes at most three bank accesses (two reads and one local write), and each slice lands at most one write a cycle, so at most about 10 of the 32 bank accesses a cycle can be in use (two reads and a write in the gate's slice and a landing in each of up to seven others), under a third. The parking entries bind well before that. A full-mask XOR gate needs a free entry in all eight slices and holds it about 20 cycles, and an AND gate holds one in every slice of its mask for about 100 cycles, so the port carries at most about 0.3 full-mask gates a cycle.
+
+The workload therefore keeps the engine of every slice hashing with random labels (two AND gates of each slice in flight) and puts a full-mask XOR gate in every other port cycle. It measures over 60 whole periods of 72 cycles in steady state (run ``test=workload,seed=11``, plusarg ``and_mask_width``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - AND mask width (slices)
+     - AND gates a thousand cycles
+     - Bank occupancy
+     - Exchange beats a cycle
+   * - 1
+     - 111.1
+     - 11.6%
+     - 2.38
+   * - 2
+     - 111.1
+     - 9.2%
+     - 1.86
+   * - 3
+     - 111.1
+     - 6.9%
+     - 1.39
+   * - 4
+     - 111.1
+     - 5.5%
+     - 1.11
+   * - 5
+     - 109.0
+     - 3.7%
+     - 0.73
+   * - 6
+     - 100.9
+     - 3.1%
+     - 0.65
+   * - 7
+     - 87.7
+     - 2.6%
+     - 0.56
+   * - 8
+     - 84.7
+     - 2.7%
+     - 0.60
+
+Every AND destination takes parking entries away from the full-mask XOR gates, which make more accesses, so the narrowest mask gives the most activity. The workload uses masks of one slice for its AND gates, 11.6% bank occupancy and 2.38 exchange beats a cycle, and this activity drives power and IR at both levels. The power analysis counts every SRAM at the required 3 mW, read every cycle.
 
 Size
 ----
@@ -353,7 +399,7 @@ The RTL is frozen at commit 27af859, the commit on which both levels passed thei
 Known limits
 ------------
 
-The parking buffer has eight entries a slice and every write to a slice holds one from admission until it lands. A stream of AND gates whose masks reach k slices holds about 51 k entries-cycles a gate, so the 222 AND gates a thousand cycles hold only while k is at most five. Wider masks lower the rate towards about 157 for full masks. The power-virus workload keeps its masks to the gate's own slice.
+The parking buffer has eight entries a slice and every write to a slice holds one from admission until it lands, about 100 cycles for the output of an AND gate at full rate. The AND rate of 111 therefore holds while AND masks reach at most four slices, and falls to about 85 for full masks (table under Throughput). The limit is per slice: AND gates whose masks include any one slice must stay under about 80 a thousand cycles (eight entries for about 100 cycles each), so masks that all include one common slice lower the rate even when they are narrow.
 
 A write that is due lands ahead of a read in its bank, except in the cycle after a chosen gate lost that bank, so a stream of INPUT labels into one bank delays a ready gate by at most 4n + 2 cycles (n older ready gates, at most 30 cycles), as :doc:`interface` derives. The same held cycles and the destination's other landings count as contention for the exchange's six-cycle latency.
 
