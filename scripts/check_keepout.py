@@ -66,7 +66,10 @@ def check_cells(box, design, macros, failures):
         width, height = macros[part["master"]]["size"]
         if part["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if overlap((part["x"], part["y"], part["x"] + width, part["y"] + height), box):
+        # Round the far edges to the database grid, since a tap that abuts the keep-out would otherwise overlap it
+        far_x = round(part["x"] + width, 4)
+        far_y = round(part["y"] + height, 4)
+        if overlap((part["x"], part["y"], far_x, far_y), box):
             inside.append(part["name"])
     step(f"{len(inside)} cells overlap the keep-out")
     if inside:
@@ -126,9 +129,14 @@ def check_bumps(box, design, settings, failures):
             groups[-1].append((x, y, net))
         else:
             groups.append([(x, y, net)])
+    # Take a column's centre line midway between its VDD and VSS straps, since an odd row count gives one net more pins
     bumps = {}
     for group in groups:
-        column = round(sum(x for x, _, _ in group) / len(group), 3)
+        nets = [[x for x, _, net in group if net == name] for name in ("VDD", "VSS")]
+        if all(nets):
+            column = round((sum(nets[0]) / len(nets[0]) + sum(nets[1]) / len(nets[1])) / 2, 3)
+        else:
+            column = round(sum(x for x, _, _ in group) / len(group), 3)
         for _, y, net in group:
             if (column, y) in bumps:
                 failures.append(f"two bumps share the pad at ({column:g}, {y:g})")
