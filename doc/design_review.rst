@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed, as of the bench at commit a56b473 and the layouts of commit 9d242b2.
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to 4.8 the state at one engine, the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -161,5 +161,89 @@ The plan was reviewed against the requirements before design work, by reading al
      - The specification lacked the floorplan, power grid, clock tree and port timing, and gave the command beat as 256 bits.
      - minor
      - Sections added, the beat is 212 bits.
+     - none
+     - done
+   * - L1
+     - The sizing parameter was left at two engines, about 381,000 cells after synthesis and 466,317 as placed, against the plan's rule of the count nearest 232,000. One engine gives about 298,000.
+     - serious
+     - ``ENGINES`` is 1. The throughput goal is 111 AND gates a thousand cycles, eight every 72 cycles, and the specification gives the measured size by unit and says that 232,000 was an estimate.
+     - first synthesis at one engine (``make sizes-slice``), cells as placed, the workload's AND rate
+     - passed: 34,832 cells a slice and 29,764 at the top after synthesis (``make sizes-slice``), 388,600 cells as placed, 111.1 AND gates a thousand cycles (``r16_signoff``)
+   * - L2
+     - The power virus kept every mask to the gate's own slice, so the exchange, the spine legs and remote bank writes were idle, at 12.7% bank occupancy.
+     - serious
+     - The workload keeps the engine of every slice hashing and sends a full-mask XOR gate in every other port cycle. Its AND mask width is measured from 1 to 8; width 4 is the widest at 111, but width 1 gives twice the bank accesses and exchange beats, because AND destinations take the parking entries that the full-mask gates need, so the workload uses width 1.
+     - bench run ``test=workload`` (figures ``bank_occupancy_pct``, ``exchange_beats_per_cycle``), power and IR of both levels on it
+     - passed: 11.6% bank occupancy and 2.38 exchange beats a cycle at 111.1, and power and IR rerun on it at both levels (``r16_signoff``)
+   * - L3
+     - A host that sends INPUT labels to one bank every cycle holds off a read of that bank for as long as it sends, and the slice stops.
+     - serious
+     - When the chosen gate loses a bank to a landing, landings into its banks wait one cycle in their parking entries. A ready gate waits at most 4n + 2 cycles for its banks (n older ready gates, at most 30).
+     - bench run ``test=same_bank`` (INPUT flood behind a probe gate, one cycle late at most), pipeline model's bound, RTL assertions
+     - passed: the probe is at most one cycle late on every slice, against 162 cycles on the RTL before the rule; the pipeline model proves the bound and breaks it in five cycles without the rule
+   * - L4
+     - The ordering rules, where every case of the second review lay, were never model-checked.
+     - serious
+     - Two Murphi models, of the messages and of one slice's pipeline cycle by cycle, check ownership, data, order and deadlock (:doc:`ordering`).
+     - ``make model``; each counterexample a unit-bench test
+     - passed: all four model runs pass and each broken build stops on its error; the models' four cases are tests of the slice order bench in ``make unit-slice``
+   * - L5
+     - Two mutants survived: a spurious bank-3 read in one slice, and a change in the hash scheduler.
+     - minor
+     - The SRAM model counts its accesses for the bench, which compares every bank's reads and writes with those the admitted gates imply. The scheduler mutant (``holding_pass`` loaded in more cycles) is equivalent: the register is read only with ``capture``, and in every cycle that matters both versions hold the pass that ended.
+     - mutants check at both levels
+     - passed: the bank counts catch cluster mutant 98; 30 of 30 mutants at both levels, 20 of 20 in control at the cluster and 19 of 20 at the slice, the survivor being 104 (``r16_signoff``)
+   * - L6
+     - Every constraint file sources a file from the sign-off tool's installation for the mean clock arrival, which the chip's timer does not have.
+     - minor
+     - ``make handoff`` writes constraints for each mode and corner with every figure resolved, and the constraints in ``constraints/`` stay for the flow and sign-off.
+     - ``make handoff-readback``: the timer reads the hand-off views and compares every port path with sign-off's
+     - passed: every port endpoint of both levels, both modes and three corners within 0.002 ps of sign-off's (``r18_handoff``)
+   * - 4.1
+     - The first statement of the read bound, one cycle for each older gate, is wrong: an older gate that becomes ready can lose a bank, issue, make a second read and displace a gate that had just lost, so a gate can wait 4n + 2 cycles.
+     - serious
+     - The interface states 4n + 2 cycles, at most 30, with its derivation.
+     - pipeline model's bound, bench run ``test=same_bank``
+     - passed (bound stated; the model and bench check the case with no older ready gate)
+   * - 4.2
+     - Known limits still said that an INPUT flood holds off a read for as long as it lasts.
+     - minor
+     - Replaced by the bound.
+     - none
+     - done
+   * - 4.3
+     - Held cycles and the destination's own landings can delay an exchange label past seven cycles with no crossbar contention.
+     - minor
+     - The interface counts the destination's landings and held cycles as contention. A slice landed one write a cycle, parked labels first, before the rule too.
+     - bench run ``test=latency`` (4 to 6 cycles without contention)
+     - passed: 4 to 6 cycles in the bench, 6 on the routed legs (``r16_signoff``)
+   * - 4.4
+     - The goal of 111 has 0.1% margin: an AND gate that reads the previous AND gate of its slice idles the engine for about 9 cycles, seven gates waiting on one AND output fill the window, and fill and drain cost about 85 cycles of a run.
+     - serious
+     - Throughput states what a stream must keep to reach 111, and the figure counts whole 72-cycle periods in steady state.
+     - bench run ``test=workload``
+     - passed: 111.1 over 60 whole periods (``r16_signoff``)
+   * - 4.5
+     - The parking bound depends on the destination slice: masks that all include one slice cap the rate even when narrow.
+     - minor
+     - Known limits gives the bound per slice, and Throughput the measured rate for each mask width.
+     - bench run ``test=workload`` with ``+and_mask_width`` from 1 to 8
+     - passed: 111.1 up to width 4, 109.0 at 5, 84.7 at 8
+   * - 4.6
+     - "No point more than about 50 um from a bump" is false on the new outline: the north and east strips are 59 and 52 um wide and one corner is 122 um from a VDD bump.
+     - minor
+     - The sentence gives the gaps. The IR runs measure their effect.
+     - IR run of the cluster, clock-cell IR script
+     - passed: cluster IR 0.89% (VDD) and 0.95% (VSS) against 1.2% (``r16_signoff``)
+   * - 4.7
+     - The shares 1.2% and 0.6% add to 1.8%, over the clock cells' 1.6%, so a slice clock cell near 0.6% under a cluster drop of 1.1% breaks the limit.
+     - minor
+     - No new limit: the project's own script adds both levels' drops at every slice clock cell and holds the sum to 1.6%.
+     - ``make ir-clock``
+     - passed: 1.356% (VDD) and 1.218% (VSS) at the worst slice clock cells against 1.6% (``r16_signoff``)
+   * - 4.8
+     - The integration notes, the README and the freeze section still gave two-engine figures.
+     - minor
+     - Brought to one engine with the freeze.
      - none
      - done

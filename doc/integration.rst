@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`.
+The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page come from the layouts of commit a6624fd, their sign-off runs (run ``r16_signoff``) and the hand-off run on them (run ``r18_handoff``).
 
 Views
 -----
@@ -102,7 +102,7 @@ The budgets outside the cluster, from the mean arrival, are these.
 
 A slice port has 611 ps outside the slice each way in the functional mode (65% of the period) and 3,000 ps in shift mode. Every input has a ``BUFx4_ASAP7_75t_R`` as its driver and every output a 10 fF load. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
 
-``make handoff-readback`` reads the hand-off netlist, parasitics and constraints of each level, mode and corner back into OpenROAD's timer, the cluster on the slice's abstract and timing views, and compares the slack of every endpoint on a port path with sign-off's own timing. It fails on a difference over 2 ps. The largest difference on the current layouts is |READBACK_LARGEST_PS| ps, and ``build/handoff/readback.rst`` holds the table. ``make handoff-faults`` shows that the comparison fails when one delay of a hand-off file is changed by 5 ps, and that each other hand-off check fails on a planted fault.
+``make handoff-readback`` reads the hand-off netlist, parasitics and constraints of each level, mode and corner back into OpenROAD's timer, the cluster on the slice's abstract and timing views, and compares the slack of every endpoint on a port path with sign-off's own timing. It fails on a difference over 2 ps. The largest difference on the current layouts is 0.002 ps, and ``build/handoff/readback.rst`` holds the table. ``make handoff-faults`` shows that the comparison fails when one delay of a hand-off file is changed by 5 ps, and that each other hand-off check fails on a planted fault.
 
 Placement and pins
 ------------------
@@ -146,19 +146,19 @@ The static IR limit is 3% of the supply at 1.25 times the power-virus power, whi
    * - slice grid
      - 0.6
      - 0.75
-     - |IR_SLICE_VDD_PCT| and |IR_SLICE_VSS_PCT|
+     - 0.464% and 0.400%
    * - cluster grid, from the bumps to the slices' pins
      - 1.2
      - 1.5
-     - |IR_CLUSTER_VDD_PCT| and |IR_CLUSTER_VSS_PCT|
+     - 0.892% and 0.951%
    * - left for the chip above the bumps
      - 0.6
      - 0.75
      - 
 
-Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of |IR_CLOCK_PCT| percent at the workload.
+Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of 1.356 percent at the workload.
 
-The cluster draws |CLUSTER_POWER_MW| mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries |BUMP_CURRENT_MA| mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
+The cluster draws 289.1 mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries 12.3 mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
 
 Clocks
 ------
@@ -189,15 +189,15 @@ Clocks
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - |CORE_CLK_LATENCY_SS|
-     - |CORE_CLK_LATENCY_TT|
-     - |CORE_CLK_LATENCY_FF|
+     - 452 ps
+     - 334 ps
+     - 270 ps
    * - ``fab_clk``
-     - |FAB_CLK_LATENCY_SS|
-     - |FAB_CLK_LATENCY_TT|
-     - |FAB_CLK_LATENCY_FF|
+     - 271 ps
+     - 203 ps
+     - 166 ps
 
-Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is |CLOCK_SKEW_PS| ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
+Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is 30.9 ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
 
 Resets
 ------
@@ -291,32 +291,11 @@ Known limits
 :doc:`spec` gives each limit with its figures.
 
 * Every write to a slice holds one of its eight parking entries from admission until it lands, so wide output masks lower the AND rate. The power-virus workload keeps its AND masks to the gate's own slice and sends full-mask XOR gates between them, which gives the most activity.
-* A stream of INPUT labels into one bank can delay a ready gate's read by a bounded number of cycles.
+* A stream of writes into one bank delays a ready gate's read by at most 4n + 2 cycles, where n is the number of older gates in its window that are ready (at most 30 cycles).
 * The cluster draws one random bit for each AND gate and uses it for both dicing coefficients of the scheme, which halves the randomness that masks the control bits.
-* The power-virus workload cannot keep every bank busy each cycle. At most about 10 of the 32 bank accesses a cycle are in use.
+* The power-virus workload cannot keep every bank busy each cycle. At most about 10 of the 32 bank accesses a cycle can be in use, and the parking entries bind first, at 11.6% for the workload.
 
 Two engines a slice
 -------------------
 
 ``gce_slice`` has the parameter ``ENGINES``, which may be 1 or 2. At 2 each slice holds two hash engines, which run the six hash passes of an AND gate three each, so a slice finishes one AND gate every 36 cycles and the cluster 222 a thousand cycles. That cluster was about 466,000 cells as placed, on a slice of 158.976 x 172.260 um and a cluster of 681.912 x 426.870 um with 52 bumps of each net, and it drew 378.8 mW on the workload. Its slice holds 9,784 flip-flops, so five of a slice's chains hold 1,631 and one 1,629, and each returns its pattern inverted. Building it needs new layouts of both levels, a new bump list (``make bumps-cluster``), a new sign-off run of each level and a new hand-off. Every other figure on this page then changes, apart from the budgets, the spine's chains and the crossings.
-
-Figures to come
----------------
-
-These figures come from the final runs of the one-engine layouts.
-
-.. |READBACK_LARGEST_PS| replace:: unknown
-.. |IR_SLICE_VDD_PCT| replace:: unknown
-.. |IR_SLICE_VSS_PCT| replace:: unknown
-.. |IR_CLUSTER_VDD_PCT| replace:: unknown
-.. |IR_CLUSTER_VSS_PCT| replace:: unknown
-.. |IR_CLOCK_PCT| replace:: unknown
-.. |CLUSTER_POWER_MW| replace:: unknown
-.. |BUMP_CURRENT_MA| replace:: unknown
-.. |CORE_CLK_LATENCY_SS| replace:: unknown
-.. |CORE_CLK_LATENCY_TT| replace:: unknown
-.. |CORE_CLK_LATENCY_FF| replace:: unknown
-.. |FAB_CLK_LATENCY_SS| replace:: unknown
-.. |FAB_CLK_LATENCY_TT| replace:: unknown
-.. |FAB_CLK_LATENCY_FF| replace:: unknown
-.. |CLOCK_SKEW_PS| replace:: unknown

@@ -300,7 +300,7 @@ The plan estimated about 27,000 cells a slice and 16,000 at the top, about 232,0
      - 34,832
      - 7,992
 
-The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. |SIZE_PLACED|
+The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate.
 
 Clocks and modes
 ----------------
@@ -394,7 +394,7 @@ Each slice builds its own tree from its ``core_clk`` pin, with the SRAM clock pi
 RTL freeze
 ----------
 
-The RTL is frozen at commit 27af859, the commit on which both levels passed their whole sign-off runs (``r10_slice_pass`` and ``r12_cluster_pass``). The outlines are fixed with it: the slice at 158.976 x 172.260 um and the cluster at 681.912 x 426.870 um, as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database.
+The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database.
 
 Known limits
 ------------

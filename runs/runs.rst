@@ -156,3 +156,33 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      -
      -
      - 12.1 minutes, 8 steps passed
+   * - ``r15_one_engine``
+     - both
+     - 6508968 to 657dd11
+     - GDS at one engine, engine band and cluster global route mended
+     - +17.0 and +53.9 (flow's timer)
+     - 0
+     - +10.9 and +7.8
+     - 0
+     - 0
+     - 6,590 and 7,065 (top's own)
+   * - ``r16_signoff``
+     - both
+     - 35f071c
+     - whole sign-off runs with --record, SIGNOFF PASS at both levels, own checks passed
+     - +27.1 and +88.3
+     - 0
+     - +10.7 and +8.0
+     - 0
+     - 0
+     - 6,590 and 7,065 (top's own)
+   * - ``r18_handoff``
+     - both
+     - a6624fd
+     - hand-off views, resolved constraints, timing and IR reports, read-back within 0.002 ps
+     - +27.1 and +88.3
+     -
+     - +10.7 and +8.0
+     -
+     -
+     -
