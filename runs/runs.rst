@@ -186,3 +186,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      -
      -
      -
+   * - ``r17_make_signoff``
+     - both
+     - a6624fd
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, own checks passed
+     - +27.1 and +88.3
+     - 0
+     - +10.7 and +8.0
+     - 0
+     - 0
+     - 6,590 and 7,065 (top's own)

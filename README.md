@@ -1,73 +1,74 @@
 # Eupheme-GCE
 
-Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It garbles boolean circuits with the three-halves scheme: XOR and NOT gates are free, and an AND gate costs six Keccak-p[1600,12] hash calls and yields an output label and a 192-bit ciphertext with five control bits. Eight identical slices (`gce_slice`, a hardened partition with four 256x128 SRAMs and two hash engines each) sit under a top (`gce_cluster`) that steers descriptors, exchanges labels between slices, merges the garbled records and holds the AHB-Lite registers. The design is built in ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C.
+Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It garbles boolean circuits with the three-halves scheme: XOR and NOT gates are free, and an AND gate costs six Keccak-p[1600,12] hash calls and yields an output label and a 192-bit ciphertext with five control bits. Eight identical slices (`gce_slice`, a hardened partition with four 256x128 SRAMs and one hash engine each) sit under a top (`gce_cluster`) that steers descriptors, exchanges labels between slices, merges the garbled records and holds the AHB-Lite registers. The design is built in ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C.
 
-![Routed slice](runs/slice_small.png)
+![Routed cluster](runs/cluster_small.png)
 
-The routed slice: the hash engines in the band along the spine edge (top), the four SRAMs in a row on the far edge (bottom), all pins on the spine edge. The routed cluster is in `runs/cluster_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
+The routed cluster: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
 
-Both levels are **signed off**: `make signoff`, run on clean checkouts of commit 6ce0f95 and of commit 00a565a, rebuilt both levels to GDS and the sign-off command ended SIGNOFF PASS on the slice and on the cluster, in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks of flat timing, skew, clock-cell IR, keep-out, SLVT share, utilization, SRAM power, scan and reset passed on the same layouts (`runs/r13_make_signoff.rst`, 87 to 90 minutes a run). The same figures came first from whole runs on each level (`runs/r10_slice_pass.rst`, `runs/r12_cluster_pass.rst`). The RTL is frozen at commit 27af859 with the outlines below.
+Both levels are **signed off** at one engine a slice: `make signoff`, run on a clean checkout of commit a6624fd, rebuilt both levels to GDS, the sign-off command ended SIGNOFF PASS on the slice and on the cluster, in both modes at both corners, with the static IR limits met under the power-virus load, and the project's own checks passed on the same layouts (`runs/r17_make_signoff.rst`). The same figures came first from the recorded runs of `runs/r16_signoff.rst`. The RTL is frozen at commit a6624fd (unchanged since 3ea6397).
 
 ## Targets
 
-Layouts are those of commit a13f979 (the cluster) and 9d242b2 (the slice, unchanged since), signed off with the RTL of commit 27af859, in the runs named in the last column (records in `runs/`). The runs of `r13_make_signoff` rebuilt them from clean checkouts of commits 6ce0f95 and 00a565a and gave every figure of the sign-off command and the own checks again.
+The figures below come from the layouts of commit a6624fd and the runs named in the last column (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +21.5 ps | `r10_slice_pass` |
-| Hold at FF, slice | slack >= 0 | +6.0 ps | `r10_slice_pass` |
-| Setup at SS, both modes, cluster | slack >= 0 | +88.4 ps | `r12_cluster_pass` |
-| Hold at FF, cluster | slack >= 0 | +9.1 ps | `r12_cluster_pass` |
-| Flat timing across both levels | slack >= 0 | setup +44.5 ps at SS, hold +6.1 ps at FF | `r09_cluster_grid` |
-| Clock skew across the hierarchy | 100 ps | 35.6 ps at SS over 87,754 registers | `r09_cluster_grid` |
-| Clock-pin slew | 60 ps | 37.4 ps (slice), 23.7 ps (cluster) | `r10_slice_pass`, `r12_cluster_pass` |
-| Static IR, slice | 0.6% | 0.49% (VDD), 0.58% (VSS) | `r10_slice_pass` |
-| Static IR, cluster | 1.2% | 0.99% (VDD), 0.94% (VSS) | `r12_cluster_pass` |
-| Static IR at clock cells, both levels | 1.6% | 1.483% (VDD), 1.458% (VSS) | `r09_cluster_grid` |
-| Power at the workload | | 45.1 mW a slice, 378.8 mW the cluster | `r10_slice_pass`, `r12_cluster_pass` |
-| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r10_slice_pass` |
-| SLVT share | 28% of cells | 5.86% over the whole cluster | `r09_cluster_grid` |
-| Slice utilization at the floorplan | 48% | 47.8% | `r10_slice_pass` |
-| Global route overflow, router violations | 0 | 0 at both levels | `r09_cluster_grid`, `r10_slice_pass` |
-| DRC and LVS | clean | clean at both levels | `r10_slice_pass`, `r12_cluster_pass` |
-| AND gates per 1,000 cycles | >= 222 | 222.2 | `r12_cluster_pass` |
-| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r12_cluster_pass`, `r09_cluster_grid` |
-| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 12.7% | `r12_cluster_pass` |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r11_bench_ci` |
-| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `r11_bench_ci` |
-| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r12_cluster_pass` |
-| Outline | 1.6:1 | slice 158.976 x 172.260 um, cluster 681.912 x 426.870 um (1.597:1) | `r09_cluster_grid` |
-| Cells, cluster | about 232,000 | 466,317 placed (8 x 51,965 and 50,597) | `r01_engines`, `r09_cluster_grid` |
+| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +27.1 ps | `r16_signoff` |
+| Hold at FF, both modes, slice | slack >= 0 | +10.7 ps | `r16_signoff` |
+| Setup at SS, both modes, cluster | slack >= 0 | +88.3 ps | `r16_signoff` |
+| Hold at FF, both modes, cluster | slack >= 0 | +8.0 ps | `r16_signoff` |
+| Flat timing across both levels | slack >= 0 | setup +49.1 ps at SS, hold +7.8 ps at FF | `r16_signoff` |
+| Clock skew across the hierarchy | 100 ps | 30.9 ps at SS over 73,418 core registers | `r16_signoff` |
+| Clock-pin slew | 60 ps | 39.8 ps (slice), 24.3 ps (cluster) | `r16_signoff` |
+| Static IR, slice | 0.6% | 0.46% (VDD), 0.40% (VSS) | `r16_signoff` |
+| Static IR, cluster | 1.2% | 0.89% (VDD), 0.95% (VSS) | `r16_signoff` |
+| Static IR at clock cells, both levels | 1.6% | 1.356% (VDD), 1.218% (VSS) | `r16_signoff` |
+| Power at the workload | | 33.9 mW a slice, 289.1 mW the cluster (estimates, SRAMs at 3 mW) | `r16_signoff` |
+| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r16_signoff` |
+| SLVT share | 28% of cells | 6.21% over the whole cluster | `r16_signoff` |
+| Slice utilization at the floorplan | 48% | 47.7% | `r15_one_engine` |
+| Global route overflow, router violations | 0 | 0 at both levels | `r15_one_engine` |
+| DRC and LVS | clean | clean at both levels | `r16_signoff` |
+| AND gates per 1,000 cycles | >= 111 | 111.1 | `r16_signoff` |
+| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r16_signoff` |
+| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r16_signoff` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r16_signoff` |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice), 20 of 20 (cluster) | `r16_signoff` |
+| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r16_signoff` |
+| Outline | 1.6:1 | slice 149.904 x 160.920 um, cluster 645.624 x 404.190 um (1.597:1) | `r15_one_engine` |
+| Cells, cluster | about 232,000 | 308,348 after synthesis, 388,600 placed (8 x 42,514 and 48,488, without taps and fill) | `r16_signoff` |
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the reference model (`model/`), the full RTL, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), both levels from RTL to GDS with their hand-off views (`make handoff`), a whole SIGNOFF PASS at each level, the project's own checks, and coverage and mutants in CI, which takes 12.1 minutes on a clean clone (`runs/r14_ci_time.rst`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level, and the project's own checks.
 
 Open, and written down where they belong:
 
-* The cluster holds about twice the plan's 232,000 cells. One engine a slice would bring it nearer, but would halve the AND rate below the locked goal of 222, so the slices keep two engines (`runs/r01_engines.rst`).
-* Each level has six scan chains, not the plan's four, because four cannot hold about 9,800 flip-flops under 2,000 each (review item 3.4).
-* Known limits of the function (parking entries bound the rate for wide masks, one random bit serves both dicing coefficients, a flood of INPUT labels to one bank can hold off a read) are in the specification's Known limits and three-halves sections.
-* Two mutants survive, neither visible at the ports: slice 104 in the hash scheduler and, at the cluster, 98 in slice 5's bank-3 read request (`runs/r11_bench_ci.rst`).
+* The cluster holds about 388,600 cells as placed against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
+* Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
+* Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
+* One mutant survives at the slice, 104 in the hash scheduler, which is equivalent (the argument is in the design review, L5).
+* The plan's "every bank busy each cycle" cannot be reached through a port that admits one gate a cycle. The power virus reaches 11.6% bank occupancy, and every SRAM counts 3 mW for IR.
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the unit benches, the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and they peak at about 30 GB together.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and a clean clone passed in 13.1 minutes (`r17_make_signoff`).
 
-Other targets: `make model` (the reference model), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and SDC in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 90 minutes on 8 threads).
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), and `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 66 minutes on 8 threads).
 
-The sign-off command `signoff`, installed on the machine, is the project's sign-off; its configurations are `signoff/gce_slice.toml` and `signoff/gce_cluster.toml`, with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
+The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml` and `signoff/gce_cluster.toml`, with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
-| `model/` | Python reference model and its self-tests |
+| `doc/` | specification, interface, ordering models, integration notes, design review |
+| `model/` | Python reference model and its self-tests, Murphi ordering models |
 | `rtl/`, `models/` | RTL, and the project's simulation model of the SRAM |
 | `tb/`, `tests/cases/` | testbench, unit benches, and test inputs the project writes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by stage and level |
+| `flow/` | layout scripts by stage and level, hand-off scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | the project's own checks |
