@@ -92,3 +92,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_and_gates_per_kcycle"
 min = 111
+
+# outline fixed at RTL freeze: 645.624 x 404.190 um (1.6:1), eight slices with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 260955

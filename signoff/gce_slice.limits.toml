@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 149.904 x 160.920 um, 48% utilization at the first synthesis at one engine
+[[goal]]
+figure = "die_area_um2"
+max = 24123
