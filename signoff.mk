@@ -1,7 +1,9 @@
 # Full sign-off of every level
 
 SIGNOFF_LOG = $(BUILD)/signoff_make
-.PHONY: signoff signoff-slice signoff-cluster own-checks
+# Options of the sign-off command's runs; the release sets --release
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-slice signoff-cluster own-checks release
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks
 # Each part runs even when an earlier one fails, so that one run shows every miss; the target fails at the end.
@@ -18,11 +20,32 @@ signoff:
 
 # The slice to GDS and views, then every check of the sign-off command
 signoff-slice: final-slice gds-slice views-slice sram-view
-	signoff run signoff/gce_slice.toml
+	signoff run signoff/gce_slice.toml $(SIGNOFF_FLAGS)
 
 # The cluster on the slice's views to GDS, then every check, which also reads the slice's run
 signoff-cluster: final-cluster gds-cluster views-cluster sram-view
-	signoff run signoff/gce_cluster.toml
+	signoff run signoff/gce_cluster.toml $(SIGNOFF_FLAGS)
 
 # The project's own layout, timing and simulation checks
 own-checks: layout-checks sim-checks
+
+# Release: what make signoff runs, with the sign-off command's release bars (nothing may be open),
+# then the hand-off with its read-back and its fault runs, all on the same build.
+# Each part runs even when an earlier one fails; the target fails at the end if any part did.
+RELEASE_LOG = $(BUILD)/release_make
+RELEASE_PARTS = signoff-slice signoff-cluster own-checks handoff handoff-faults
+release:
+	@rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
+	@echo "release: $$(git rev-parse --short HEAD), $(THREADS) threads, started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"
+	@status=0; start=$$(date +%s); \
+	for part in $(RELEASE_PARTS); do \
+	  echo "release: $$part started"; \
+	  if $(MAKE) --no-print-directory $$part SIGNOFF_FLAGS=--release > $(RELEASE_LOG)/$$part.log 2>&1; \
+	  then echo "release: $$part passed"; \
+	  else echo "release: $$part FAILED, see $(RELEASE_LOG)/$$part.log"; status=1; fi; \
+	  grep -E '^SIGNOFF |^readback: PASS|^readback: FAIL|^handoff-faults:|^handoff fault .*(did not|not by)' \
+	    $(RELEASE_LOG)/$$part.log || true; \
+	done; \
+	echo "release: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ $$status -eq 0 ]; then echo "release: PASS"; else echo "release: FAIL"; fi; \
+	exit $$status
