@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to 4.8 the state at one engine, the design as built.
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to N4 the state at one engine, the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,27 @@ The plan was reviewed against the requirements before design work, by reading al
      - Brought to one engine with the freeze.
      - none
      - done
+   * - N1
+     - The cluster brings out 54 scan chains, 48 from the slices and 6 from the spine, as 108 scan ports, so four clusters need 432 tester channels unless the chip joins or compresses them. The integration notes listed the chains but not the channels.
+     - minor
+     - The integration notes, Test, give the channels a cluster and for four clusters, say that joining or compressing chains is the chip's choice, and give the longest chain and load time of each simple grouping.
+     - none; a documentation point
+     - done
+   * - N2
+     - The routed slice leaves bands beside its SRAM row empty, left and right of the four banks, about an eighth of the core by the routed picture, at 47.7% utilization at the floorplan.
+     - minor
+     - None in release 1.0, whose outline is frozen in the limits. The space is the first to recover, in a later area-recovery job on a derivative outline.
+     - that derivative's own sign-off
+     - open, accepted for release 1.0
+   * - N3
+     - The top synthesizes to 29,756 cells of its own against the limit of 32,000, so a later change at the top has about 7% room.
+     - minor
+     - None now. A later change that adds logic at the top states its cell count first.
+     - the cells check of the cluster
+     - passed: 29,756 of 32,000 (``r16_signoff``); the room stays open
+   * - N4
+     - The workload uses AND masks of the gate's own slice, where the throughput goal's wording asked for the widest masks that hold 111; width 4 holds 111 but gives 5.5% bank occupancy and 1.11 exchange beats a cycle, against 11.6% and 2.38 at width 1.
+     - accepted
+     - Width 1, with full-mask XOR gates in every other port cycle; the specification's Throughput section gives the table of widths 1 to 8 and the reason.
+     - bench run ``test=workload`` with ``+and_mask_width`` from 1 to 8
+     - accepted: 111.1 AND gates a thousand cycles, 11.6% and 2.38 beats at width 1 (``r16_signoff``)

@@ -253,6 +253,47 @@ Every flip-flop is a scan flip-flop, and the cluster brings out 54 chains on ``s
 
 The chains are stitched by location, in a serpentine over bands of the core, and none ends on a synchronizer's first stage. The order of each chain is in the routed netlist, from the ``scan_in`` port through the ``SI`` pins. ASAP7's scan flip-flop has only an inverted output, and each link joins one flip-flop's ``QN`` to the next one's ``SI``, so every stage inverts. The flip-flop at position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted into it inverted k - 1 times, and a chain of odd length returns its pattern inverted.
 
+Tester channels
+~~~~~~~~~~~~~~~
+
+Brought out as they are, the chains of one cluster need 54 scan inputs and 54 scan outputs, 108 tester channels, and the four clusters of the accelerator need 216 chains and 432 channels. The cluster has no compression and no chain multiplexer of its own: joining chains, or putting a compressor in front of them, is the chip's choice. A joined chain is as long as its parts together, so one load takes that many shift cycles of 10 ns, and it returns its pattern inverted when its total length is odd. The simple groupings give these chains for one cluster; the six spine chains stay as they are in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grouping
+     - Chains a cluster
+     - Channels a cluster
+     - Channels for four clusters
+     - Longest chain
+     - One load at 10 ns
+   * - none, as delivered
+     - 54
+     - 108
+     - 432
+     - 1,897 flip-flops (spine)
+     - 19.0 us
+   * - the six chains of one slice joined
+     - 14
+     - 28
+     - 112
+     - 7,992 flip-flops (one slice)
+     - 79.9 us
+   * - chain k of the four slices of a row joined, for each k
+     - 18
+     - 36
+     - 144
+     - 5,328 flip-flops (four slice chains)
+     - 53.3 us
+   * - every chain of a row's four slices joined
+     - 8
+     - 16
+     - 64
+     - 31,968 flip-flops (four slices)
+     - 319.7 us
+
+Each slice chain holds 1,332 flip-flops, an even length, so a joined chain of slice chains returns its pattern as shifted in. The spine's chains 0 to 3 and 5 return it inverted (first table of this section), and joining one of them to slice chains keeps that inversion.
+
 Clock-domain crossings
 ----------------------
 
