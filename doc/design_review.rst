@@ -260,11 +260,11 @@ The plan was reviewed against the requirements before design work, by reading al
      - that derivative's own sign-off
      - open, accepted for release 1.0
    * - N3
-     - The top synthesizes to 29,756 cells of its own against the limit of 32,000, so a later change at the top has about 7% room.
+     - The top synthesizes to 29,756 cells of its own against the 32,000 that its limits plan (twice the plan's 16,000), so a later change at the top has about 7% room before it passes the planned count.
      - minor
      - None now. A later change that adds logic at the top states its cell count first.
      - the cells check of the cluster
-     - passed: 29,756 of 32,000 (``r16_signoff``); the room stays open
+     - passed: 29,748 cells, buffers and ties aside, against 32,000 planned and at most 48,000 (``r19_release``); the room stays open
    * - N4
      - The workload uses AND masks of the gate's own slice, where the throughput goal's wording asked for the widest masks that hold 111; width 4 holds 111 but gives 5.5% bank occupancy and 1.11 exchange beats a cycle, against 11.6% and 2.38 at width 1.
      - accepted

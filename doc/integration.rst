@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page come from the layouts of commit a6624fd, their sign-off runs (run ``r16_signoff``) and the hand-off run on them (run ``r18_handoff``).
+The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page come from the layouts of commit a6624fd, their sign-off runs (run ``r16_signoff``) and the hand-off run on them (run ``r18_handoff``). The release run of release 1.0 (run ``r19_release``) rebuilt the same layouts, byte for byte, and gave the same figures.
 
 Views
 -----

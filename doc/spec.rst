@@ -394,7 +394,7 @@ Each slice builds its own tree from its ``core_clk`` pin, with the SRAM clock pi
 RTL freeze
 ----------
 
-The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database.
+The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database. Release 1.0 signs off these layouts with the outlines as ``die_area_um2`` goals in the limits (run ``r19_release``).
 
 Known limits
 ------------

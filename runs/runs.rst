@@ -196,3 +196,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 6,590 and 7,065 (top's own)
+   * - ``r19_release``
+     - both
+     - 1542f30
+     - make release from a clean checkout: SIGNOFF PASS with --release at both levels, die_area_um2 goals met, own checks passed, read-back within 0.002 ps, 6 of 6 hand-off faults caught
+     - +27.1 and +88.3
+     - 0
+     - +10.7 and +8.0
+     - 0
+     - 0
+     - 6,590 and 7,065 (top's own)
