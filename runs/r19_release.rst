@@ -79,3 +79,8 @@ Both sign-off reports said PASS on the very layout, view and constraint files in
 The six fault cases (a port delay changed by 5 ps, a bump pin removed from the abstract, a reference arrival dropped, a layout file changed after sign-off, a missing IR line, a library without clock gates) were each stopped by their check with the expected complaint: ``handoff-faults: 6 caught, 0 missed``.
 
 The IR summary of the hand-off gives, as in ``r18_handoff``, 1.695% (VDD) and 1.689% (VSS) over both levels at 1.25 times the workload's power against 3%.
+
+CI
+--
+
+After the release notes, a clean clone of commit e543c09 with an empty home folder ran ``.ci/run`` alone on the machine to ``ci: 8 passed, 0 failed`` in 10.7 minutes (wall clock 10 min 45 s). An earlier clean clone of commit 75ade69 passed too, in 18.2 minutes, while it shared the machine with this release run's slice part.

@@ -83,7 +83,7 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and a clean clone passed in 13.1 minutes (`r17_make_signoff`).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and a clean clone of commit e543c09 with an empty home folder passed in 10.7 minutes (`r19_release`).
 
 Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 66 minutes on 8 threads), and `make release` (what `make signoff` runs, with the sign-off command's release bars, then `make handoff` and `make handoff-faults` on the same build; 109 minutes on 8 threads, `r19_release`).
 
