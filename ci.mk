@@ -45,8 +45,9 @@ ci-bench: sram-view
 	@mkdir -p $(CI_OUT)
 	@for level in $(CI_BENCH_LEVELS); do \
 	  rm -f $(CI_OUT)/ci_$${level}_bench.status; \
-	  echo "signoff run signoff/gce_$$level.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench"; \
-	  ( signoff run signoff/gce_$$level.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench 2>&1; \
+	  vars=$$( [ $$level = cluster ] && echo "-D outline=$(OUTLINE)" ); \
+	  echo "signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench"; \
+	  ( signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench 2>&1; \
 	    echo $$? > $(CI_OUT)/ci_$${level}_bench.status ) | sed -u "s/^/$$level: /" & \
 	done; \
 	wait; \
@@ -61,7 +62,7 @@ ci-bench: sram-view
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view
 ci-early: $(SLICE_BUILD)/5_placed.odb $(CLUSTER_BUILD)/5_placed.odb views-slice
 	signoff run signoff/gce_slice.toml --early $(SLICE_BUILD)/5_placed.def --out $(CI_OUT)/ci_slice_early
-	signoff run signoff/gce_cluster.toml --early $(CLUSTER_BUILD)/5_placed.def --out $(CI_OUT)/ci_cluster_early
+	signoff run signoff/gce_cluster.toml -D outline=$(OUTLINE) --early $(CLUSTER_BUILD)/5_placed.def --out $(CI_OUT)/ci_cluster_early
 
 # Floorplan and scan targets of the placed cluster, and the slice's utilization from its floorplan on
 ci-floorplan: $(CLUSTER_BUILD)/5_placed.odb

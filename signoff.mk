@@ -24,7 +24,7 @@ signoff-slice: final-slice gds-slice views-slice sram-view
 
 # The cluster on the slice's views to GDS, then every check, which also reads the slice's run
 signoff-cluster: final-cluster gds-cluster views-cluster sram-view
-	signoff run signoff/gce_cluster.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/gce_cluster.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS)
 
 # The project's own layout, timing and simulation checks
 own-checks: layout-checks sim-checks

@@ -15,7 +15,7 @@ CLUSTER_KIT = $(CLUSTER_SCRIPTS)/common.tcl $(CLUSTER_SCRIPTS)/settings.tcl $(CL
 export CLUSTER_NETLIST CLUSTER_SDC CLUSTER_SLICE_LEF CLUSTER_SLICE_LIB
 
 # Settings that every cluster stage depends on
-CLUSTER_SETTINGS = $(CLUSTER_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(CLUSTER_THREADS)
+CLUSTER_SETTINGS = $(CLUSTER_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(CLUSTER_THREADS) $(OUTLINE)
 
 # Pin the thread count of every cluster step
 $(CLUSTER_BUILD)/%: THREADS = $(CLUSTER_THREADS)
@@ -31,7 +31,7 @@ $(CLUSTER_BUILD)/synth/synth.v: $(CLUSTER_BUILD)/synth/synth.sig
 	$(call synthesize,$(CLUSTER_TOP),$(CLUSTER_RTL),$(CLUSTER_SYNTH_SDC),$(CLUSTER_BUILD)/synth)
 
 # Floorplan: outline from the slice, slices, keep-out, rows and taps
-$(CLUSTER_BUILD)/1_floorplan.sig: $(CLUSTER_SCRIPTS)/floorplan.tcl $(CLUSTER_KIT) $(CLUSTER_NETLIST) FORCE
+$(CLUSTER_BUILD)/1_floorplan.sig: $(CLUSTER_SCRIPTS)/floorplan.tcl flow/outlines.txt $(CLUSTER_KIT) $(CLUSTER_NETLIST) FORCE
 	$(call signature,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/1_floorplan.sig
@@ -83,7 +83,19 @@ $(CLUSTER_BUILD)/placed.png: $(CLUSTER_BUILD)/5_placed.odb $(CLUSTER_SCRIPTS)/pi
 .PHONY: check-cluster
 check-cluster: $(CLUSTER_BUILD)/5_placed.odb
 	python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/5_placed.def --settings $(CLUSTER_SCRIPTS)/settings.tcl \
-	  --slice-lef $(CLUSTER_SLICE_LEF)
+	  --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt --outline $(OUTLINE)
+
+# The same check on the placed cluster with its die one grid step wider (a site, 0.054 um), which must fail
+.PHONY: check-cluster-fault
+check-cluster-fault: $(CLUSTER_BUILD)/5_placed.odb
+	@mkdir -p $(CLUSTER_BUILD)/faults
+	python3 scripts/doctor_outline.py $(CLUSTER_BUILD)/5_placed.def $(CLUSTER_BUILD)/faults/placed_wider.def --step-x 0.054
+	@if python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/faults/placed_wider.def \
+	  --settings $(CLUSTER_SCRIPTS)/settings.tcl --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt \
+	  --outline $(OUTLINE) > $(CLUSTER_BUILD)/faults/placed_wider.log 2>&1; then \
+	  echo "check-cluster-fault: FAIL (the floorplan check passed a die one site wider)"; exit 1; fi
+	@grep '^FAIL outline' $(CLUSTER_BUILD)/faults/placed_wider.log && echo "check-cluster-fault: PASS (caught)" || \
+	  { echo "check-cluster-fault: FAIL (the check failed, but not on the outline)"; tail -5 $(CLUSTER_BUILD)/faults/placed_wider.log; exit 1; }
 
 .PHONY: synth-cluster floorplan-cluster power-cluster scan-cluster global-cluster place-cluster route-cluster \
   picture-cluster
@@ -193,7 +205,7 @@ views-cluster: $(CLUSTER_VIEW_NAMES)
 # Supply feed points for sign-off
 # The power stage writes the bumps' feed points, and the file that the sign-off configuration includes takes them.
 # That file is committed, so it is rewritten only when a point moves.
-CLUSTER_BUMPS_TOML = signoff/gce_cluster.bumps.toml
+CLUSTER_BUMPS_TOML = signoff/gce_cluster.$(OUTLINE).bumps.toml
 
 .PHONY: bumps-cluster
 bumps-cluster: $(CLUSTER_BUILD)/2_power.odb

@@ -2,6 +2,9 @@
 
 THREADS ?= 8
 BUILD ?= build
+# The outline that the floorplans build, a row of flow/outlines.txt
+OUTLINE ?= release-1.0
+export OUTLINE
 # The flow scripts' platform, where the machine keeps it unless the environment says otherwise
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

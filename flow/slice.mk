@@ -11,20 +11,21 @@ SLICE_KIT = flow/slice/kit.tcl flow/slice/checks.tcl $(SLICE_SDC)
 export SLICE_TOP SLICE_SDC SLICE_NETLIST
 
 # Settings that every slice stage depends on
-SLICE_SETTINGS = $(SLICE_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(SLICE_OUTLINE)
+SLICE_SYNTH_SETTINGS = $(SLICE_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(SLICE_OUTLINE)
+SLICE_SETTINGS = $(SLICE_SYNTH_SETTINGS) $(OUTLINE)
 ifdef SLICE_OUTLINE
 export SLICE_OUTLINE
 endif
 
 # Synthesis
 $(SLICE_BUILD)/synth/synth.sig: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
-	$(call signature,$(SLICE_SETTINGS))
+	$(call signature,$(SLICE_SYNTH_SETTINGS))
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/synth/synth.sig
 	$(call synthesize,$(SLICE_TOP),$(SLICE_RTL),$(SLICE_SDC),$(SLICE_BUILD)/synth)
 
 # Floorplan: outline, banks, pins and taps
-$(SLICE_BUILD)/1_floorplan.sig: flow/slice/floorplan.tcl $(SLICE_KIT) $(SLICE_NETLIST) FORCE
+$(SLICE_BUILD)/1_floorplan.sig: flow/slice/floorplan.tcl flow/outlines.txt $(SLICE_KIT) $(SLICE_NETLIST) FORCE
 	$(call signature,$(SLICE_SETTINGS))
 
 $(SLICE_BUILD)/1_floorplan.odb: $(SLICE_BUILD)/1_floorplan.sig
@@ -45,7 +46,7 @@ $(SLICE_BUILD)/3_scan.odb: $(SLICE_BUILD)/3_scan.sig
 	$(call run_stage,scan,flow/slice/scan.tcl,$(SLICE_BUILD)/2_power.odb)
 
 # Global placement and scan stitch
-$(SLICE_BUILD)/4_global.sig: flow/slice/global_place.tcl flow/scan_stitch.tcl $(SLICE_KIT) $(SLICE_BUILD)/3_scan.odb FORCE
+$(SLICE_BUILD)/4_global.sig: flow/slice/global_place.tcl flow/outlines.txt flow/scan_stitch.tcl $(SLICE_KIT) $(SLICE_BUILD)/3_scan.odb FORCE
 	$(call signature,$(SLICE_SETTINGS))
 
 $(SLICE_BUILD)/4_global.odb: $(SLICE_BUILD)/4_global.sig

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from outlines import OutlineError, same_size, stated_outline
+
 
 def read_settings(path):
     settings = {}
@@ -228,6 +230,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--outlines", required=True, help="the outline table")
+    parser.add_argument("--outline", required=True, help="the stated outline's name in the table")
     arguments = parser.parse_args()
     check = Checker()
 
@@ -251,6 +255,15 @@ def main():
     units = design["units"]
     die = tuple(value / units for value in design["die"])
     slice_master = settings["slice_master"]
+
+    # Outline against the stated one
+    try:
+        stated = stated_outline(arguments.outlines, arguments.outline)
+        check.report("outline", same_size(die, stated["cluster_w"], stated["cluster_h"]),
+                     f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, stated {stated['cluster_w']:.3f} x "
+                     f"{stated['cluster_h']:.3f} um ({arguments.outline})")
+    except (OSError, OutlineError) as error:
+        check.report("outline", False, f"the stated outline cannot be read: {error}")
     metal_order = [f"M{number}" for number in range(1, 10)]
 
     def box_of(name):

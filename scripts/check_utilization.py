@@ -3,10 +3,18 @@ import argparse
 
 from layout_files import (CheckFailure, area, bounding_box, is_physical, read_def, read_lefs, row_boxes, run,
                           step)
+from outlines import OutlineError, same_size, stated_outline
 
 
-def utilization(path, macros, core):
+def utilization(path, macros, core, outline=None):
     design = read_def(path)
+    if outline is not None:
+        width, height = outline
+        die = design["die"]
+        step(f"{path}: outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, stated {width:.3f} x {height:.3f} um")
+        if not same_size(die, width, height):
+            raise CheckFailure(f"{path}: the outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the "
+                               f"stated {width:.3f} x {height:.3f} um")
     cell_area = macro_area = 0.0
     unknown = set()
     for component in design["components"]:
@@ -43,34 +51,45 @@ def main():
     parser.add_argument("--slice-final")
     parser.add_argument("--cluster", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--low-pct", type=float, default=46.0)
-    parser.add_argument("--high-pct", type=float, default=50.0)
+    parser.add_argument("--outlines", required=True, help="the outline table")
+    parser.add_argument("--outline", required=True, help="the stated outline's name in the table")
     options = parser.parse_args()
 
     def body():
         failures = []
+        try:
+            stated = stated_outline(options.outlines, options.outline)
+        except (OSError, OutlineError) as error:
+            raise CheckFailure(f"the stated outline cannot be read: {error}")
+        low, high = stated["util_low"], stated["util_high"]
+        slice_outline = (stated["slice_w"], stated["slice_h"])
+        step(f"stated outline {options.outline}: slice {slice_outline[0]:.3f} x {slice_outline[1]:.3f} um, cluster "
+             f"{stated['cluster_w']:.3f} x {stated['cluster_h']:.3f} um, slice at the floorplan {low:g} to {high:g}%")
         macros = read_lefs(options.lef)
         # The outline is sized at the floorplan from the synthesized cells; scan flops, taps and repair add to it later.
         step("slice at the floorplan")
-        start = utilization(options.slice_start, macros, "rows")
-        if not options.low_pct <= start <= options.high_pct:
-            failures.append(f"the slice at the floorplan is at {start:.2f}%, outside {options.low_pct:g} to {options.high_pct:g}%")
+        try:
+            start = utilization(options.slice_start, macros, "rows", slice_outline)
+            if not low <= start <= high:
+                failures.append(f"the slice at the floorplan is at {start:.2f}%, outside {low:g} to {high:g}%")
+        except CheckFailure as error:
+            failures.append(str(error))
         if options.slice_placed:
             step("slice after placement")
             try:
-                utilization(options.slice_placed, macros, "rows")
+                utilization(options.slice_placed, macros, "rows", slice_outline)
             except CheckFailure as error:
                 failures.append(str(error))
         if options.slice_final:
             step("slice after routing")
             try:
-                utilization(options.slice_final, macros, "rows")
+                utilization(options.slice_final, macros, "rows", slice_outline)
             except CheckFailure as error:
                 failures.append(str(error))
         # The cluster's floorplan makes its core the whole die, with rows only in the spine.
         step("cluster, over its die")
         try:
-            utilization(options.cluster, macros, "die")
+            utilization(options.cluster, macros, "die", (stated["cluster_w"], stated["cluster_h"]))
         except CheckFailure as error:
             failures.append(str(error))
         return failures

@@ -74,17 +74,40 @@ slvt-share-fault:
 	  sed -E '/FILLER|TAPCELL|DECAP/!s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_SLICE_NETLIST) > $(LAYOUT_FAULTS)/slice_slvt.v)
 	$(call expect_fault,slvt-share,$(SLVT_SHARE) --slice $(LAYOUT_FAULTS)/slice_slvt.v --cluster $(CHECK_CLUSTER_NETLIST),slice has)
 
-# Utilization of both levels
-UTILIZATION = python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --low-pct 46 --high-pct 50
+# Utilization and outline of both levels
+# The outline table states each revision's outlines and the slice's utilization band at the floorplan; OUTLINE names
+# the row that the layout must match.
+CHECK_OUTLINES ?= flow/outlines.txt
+CHECK_OUTLINE ?= $(OUTLINE)
+UTILIZATION = python3 scripts/check_utilization.py --lef $(CHECK_LEFS) --outlines $(CHECK_OUTLINES)
 utilization:
-	$(UTILIZATION) --slice-start $(CHECK_SLICE_START) --slice-placed $(CHECK_SLICE_PLACED) --slice-final $(CHECK_SLICE_DEF) --cluster $(CHECK_CLUSTER_DEF)
+	$(UTILIZATION) --outline $(CHECK_OUTLINE) --slice-start $(CHECK_SLICE_START) --slice-placed $(CHECK_SLICE_PLACED) \
+	  --slice-final $(CHECK_SLICE_DEF) --cluster $(CHECK_CLUSTER_DEF)
 
-# Take the label banks out of the placed slice
+# Take the label banks out of the placed slice; then give the slice's and the cluster's outlines one grid step more
+# (a site pair, 0.432 um, in width; two rows, 0.54 um, in height), and hold both levels to another row of the table
+# (another revision's outline, such as the 1.0 outline once the derivative is the default)
+OTHER_OUTLINE = $(firstword $(filter-out $(CHECK_OUTLINE),$(shell awk '!/^\#/ && NF { print $$1 }' $(CHECK_OUTLINES))))
 utilization-fault:
 	$(call plant_fault,utilization,grep -q ' fakeram_256x128 ' $(CHECK_SLICE_START) && \
 	  grep -v ' fakeram_256x128 ' $(CHECK_SLICE_START) > $(LAYOUT_FAULTS)/slice_no_banks.def)
-	$(call expect_fault,utilization,$(UTILIZATION) --slice-start $(LAYOUT_FAULTS)/slice_no_banks.def \
-	  --cluster $(CHECK_CLUSTER_DEF),the slice at the floorplan is at)
+	$(call expect_fault,utilization,$(UTILIZATION) --outline $(CHECK_OUTLINE) \
+	  --slice-start $(LAYOUT_FAULTS)/slice_no_banks.def --cluster $(CHECK_CLUSTER_DEF),the slice at the floorplan is at)
+	$(call plant_fault,outline-slice-wider,python3 scripts/doctor_outline.py $(CHECK_SLICE_START) \
+	  $(LAYOUT_FAULTS)/slice_wider.def --step-x 0.432)
+	$(call expect_fault,outline-slice-wider,$(UTILIZATION) --outline $(CHECK_OUTLINE) \
+	  --slice-start $(LAYOUT_FAULTS)/slice_wider.def --cluster $(CHECK_CLUSTER_DEF),is not the stated)
+	$(call plant_fault,outline-slice-taller,python3 scripts/doctor_outline.py $(CHECK_SLICE_START) \
+	  $(LAYOUT_FAULTS)/slice_taller.def --step-y 0.54)
+	$(call expect_fault,outline-slice-taller,$(UTILIZATION) --outline $(CHECK_OUTLINE) \
+	  --slice-start $(LAYOUT_FAULTS)/slice_taller.def --cluster $(CHECK_CLUSTER_DEF),is not the stated)
+	$(call plant_fault,outline-cluster-taller,python3 scripts/doctor_outline.py $(CHECK_CLUSTER_DEF) \
+	  $(LAYOUT_FAULTS)/cluster_taller.def --step-y 0.27)
+	$(call expect_fault,outline-cluster-taller,$(UTILIZATION) --outline $(CHECK_OUTLINE) \
+	  --slice-start $(CHECK_SLICE_START) --cluster $(LAYOUT_FAULTS)/cluster_taller.def,is not the stated)
+	$(call plant_fault,outline-other,test -n "$(OTHER_OUTLINE)")
+	$(call expect_fault,outline-other,$(UTILIZATION) --outline $(OTHER_OUTLINE) \
+	  --slice-start $(CHECK_SLICE_START) --cluster $(CHECK_CLUSTER_DEF),is not the stated)
 
 # Flat timing, skew and exchange legs
 # The three share one set of timer sessions, which rerun only when a netlist, parasitics or constraint changes.

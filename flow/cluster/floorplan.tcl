@@ -30,6 +30,23 @@ set north_y $spine_high
 set die_height [snap_up [expr {$north_y + $slice_height + $edge_margin}] $row_height]
 puts [format "Slice %.3f x %.3f um, cluster %.3f x %.3f um (aspect %.2f), spine %.3f to %.3f um" \
   $slice_width $slice_height $die_width $die_height [expr {$die_width / $die_height}] $spine_low $spine_high]
+
+# Hold the outline to the stated one
+# The outline table (flow/outlines.txt) states the cluster's outline for each revision; OUTLINE names the row.
+set outline_name [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]
+set stated {}
+set outline_file [open flow/outlines.txt]
+foreach line [split [read $outline_file] \n] {
+  if {[lindex $line 0] eq $outline_name} {
+    set stated [lrange $line 4 5]
+  }
+}
+close $outline_file
+if {$stated eq "" || abs($die_width - [lindex $stated 0]) > 0.0015 || abs($die_height - [lindex $stated 1]) > 0.0015} {
+  error [format "the cluster outline %.3f x %.3f um is not the stated outline %s (%s)" $die_width $die_height \
+    $outline_name [expr {$stated eq "" ? "not in flow/outlines.txt" : [join $stated " x "]}]]
+}
+puts [format "Outline %s: cluster %.3f x %.3f um as stated" $outline_name $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
 source $platform/openRoad/make_tracks.tcl
 

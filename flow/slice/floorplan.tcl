@@ -31,37 +31,73 @@ set b [expr {21.3 - 2 * $margin - 0.8 * 2 * $margin}]
 set c [expr {-2 * $margin * (21.3 - 2 * $margin) - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set width [expr {0.8 * $height + 21.3}]
+puts [format "outline at %.0f%%: %.3f x %.3f um, core %.1f um2" [expr {100 * $utilization}] $width $height $core_area]
+
+# Take the stated outline
+# The outline table (flow/outlines.txt) states each revision's outline; OUTLINE names the row. The release 1.0
+# outline is the one sized above, rounded up to the grids; a derivative departs from the 48% start.
+set outline_name [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]
+set outline_row {}
+set outline_file [open flow/outlines.txt]
+foreach line [split [read $outline_file] \n] {
+  if {[lindex $line 0] eq $outline_name} {
+    set outline_row $line
+  }
+}
+close $outline_file
+if {$outline_row eq ""} {
+  error "no outline $outline_name in flow/outlines.txt"
+}
+lassign $outline_row - width height banks
 if {[info exists ::env(SLICE_OUTLINE)]} {
   lassign $::env(SLICE_OUTLINE) width height
 }
 
 # Round to the pin and row grids
 # Widths are whole multiples of the sites and the M3 and M5 tracks, heights of two rows.
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 0.54) * 0.54}]
-puts [format "outline: %.3f x %.3f um, core %.1f um2 asked" $width $height $core_area]
+set width [expr {round($width / 0.432) * 0.432}]
+set height [expr {round($height / 0.54) * 0.54}]
+set row_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+puts [format "outline %s: %.3f x %.3f um, banks %s, %.1f%% of the core in cells and banks" $outline_name $width \
+  $height $banks [expr {100 * ($cell_area + $macro_area) / $row_area}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the label banks
-# The four SRAMs stand in a row on the south edge, away from the spine, each with a 10 um channel on its pin side
-# (west). Their pins land on M4 tracks when the row starts on a multiple of 2.16 um.
+# The four SRAMs stand on the south edge, away from the spine, each with a 10 um channel on its pin side. Their pins
+# land on M4 tracks when the row starts on a multiple of 2.16 um.
+# row: in a row in the middle of the edge, pins west (release 1.0).
+# split: two at each end of the edge, flush with the core's sides. The west pair is mirrored so that its pins face
+# east; the inner bank of each pair then faces the logic band between the pairs directly, and the outer one reaches
+# it through its channel, so the band beside the banks holds the logic that reads and writes them.
 set macros [lsort -command {apply {{x y} {string compare [$x getName] [$y getName]}}} $macros]
 set channel 10.0
-set pitch [expr {16.72 + $channel}]
-set row_width [expr {[llength $macros] * $pitch}]
-set row_x [expr {($width - $row_width) / 2 + $channel}]
+set bank_width 16.72
+set pitch [expr {$bank_width + $channel}]
 set row_y [expr {ceil($margin / 2.16) * 2.16}]
-set index 0
-foreach inst $macros {
-  set x [expr {$margin + round(($row_x + $index * $pitch - $margin) / 0.432) * 0.432}]
-  $inst setOrient R0
+set places {}
+if {$banks eq "row"} {
+  set row_width [expr {[llength $macros] * $pitch}]
+  set row_x [expr {($width - $row_width) / 2 + $channel}]
+  for {set index 0} {$index < [llength $macros]} {incr index} {
+    lappend places [list [expr {$row_x + $index * $pitch}] R0]
+  }
+} elseif {$banks eq "split" && [llength $macros] == 4} {
+  set right [expr {$width - $margin - $bank_width}]
+  set places [list [list $margin MY] [list [expr {$margin + $pitch}] MY] \
+    [list [expr {$right - $pitch}] R0] [list $right R0]]
+} else {
+  error "no bank arrangement $banks for [llength $macros] banks"
+}
+foreach inst $macros place $places {
+  lassign $place x orient
+  set x [expr {$margin + round(($x - $margin) / 0.432) * 0.432}]
+  $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
   $inst setPlacementStatus FIRM
-  puts [format "bank %s at %.3f %.3f" [$inst getName] $x $row_y]
-  incr index
+  puts [format "bank %s at %.3f %.3f %s" [$inst getName] $x $row_y $orient]
 }
 check_macros $block
 

@@ -63,7 +63,20 @@ if {[llength $engine_cells]} {
 
 # Place for timing and routes
 set_routing_layers -signal M2-M6 -clock M4-M6
-global_placement -timing_driven -routability_driven -density 0.6
+# The density is the outline's (flow/outlines.txt). On the derivative outline, 0.6 packed the cells above the banks'
+# inner corners and left the first global route two M2 edges over; at 0.55 it routed with no overflow.
+set density {}
+set outline_file [open flow/outlines.txt]
+foreach line [split [read $outline_file] \n] {
+  if {[lindex $line 0] eq [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]} {
+    set density [lindex $line 8]
+  }
+}
+close $outline_file
+if {$density eq ""} {
+  error "no placement density for the outline in flow/outlines.txt"
+}
+global_placement -timing_driven -routability_driven -density $density
 
 # Stitch the scan chains by location, one for each scan input port
 set scan_plan [list core_clk [llength [get_ports scan_in*]]]
