@@ -3,10 +3,10 @@
 CI_OUT = $(BUILD)/signoff
 
 # Run everything that a landing must pass
-.PHONY: ci ci-model ci-units ci-checks ci-bench ci-layout ci-early ci-floorplan
+.PHONY: ci ci-model ci-units ci-outlines ci-checks ci-bench ci-layout ci-early ci-floorplan
 CI_LAYOUT_STEPS = ci-flow equiv-slice check-flow-faults ci-early ci-floorplan
-CI_STEPS = ci-model ci-units ci-bench $(CI_LAYOUT_STEPS)
-ci: ci-model ci-units ci-checks
+CI_STEPS = ci-model ci-units ci-outlines ci-bench $(CI_LAYOUT_STEPS)
+ci: ci-model ci-units ci-outlines ci-checks
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Run the bench checks beside the layout steps
@@ -29,6 +29,17 @@ ci-layout: $(CI_LAYOUT_STEPS)
 ci-model:
 	$(MAKE) model-selftest
 	$(MAKE) model-fault
+
+# The specification states every outline of the outline table; then the same check on a copy of the table whose
+# built outline is one grid step (0.432 um) wider, which must fail
+SPEC_OUTLINES = python3 scripts/check_spec_outlines.py --spec doc/spec.rst
+ci-outlines:
+	$(SPEC_OUTLINES) --outlines flow/outlines.txt
+	@mkdir -p $(CI_OUT)
+	awk '$$1 == "$(OUTLINE)" { $$2 = sprintf("%.3f", $$2 + 0.432) } { print }' flow/outlines.txt > $(CI_OUT)/outlines_wider.txt
+	@if $(SPEC_OUTLINES) --outlines $(CI_OUT)/outlines_wider.txt > $(CI_OUT)/outlines_wider.log 2>&1; then \
+	  cat $(CI_OUT)/outlines_wider.log; echo "ci-outlines: FAIL (a table one grid step off the specification passed)"; exit 1; fi
+	@grep 'NOT stated' $(CI_OUT)/outlines_wider.log && echo "ci-outlines: the fault run failed as it must"
 
 # Unit benches of the hash engine and the slice
 ci-units:

@@ -396,6 +396,41 @@ RTL freeze
 
 The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database. Release 1.0 signs off these layouts with the outlines as ``die_area_um2`` goals in the limits (run ``r19_release``).
 
+Derivative outline
+------------------
+
+Release 1.1 builds the RTL of commit a6624fd on a derivative outline that takes back the empty bands beside the slice's bank row. It departs from the 48% start of the floorplan section for area recovery: the outlines are stated, not sized from the synthesis, in the outline table ``flow/outlines.txt``, whose row ``derivative`` the make setting ``OUTLINE`` selects. The floorplans of both levels stop on an outline other than the stated one, and the own utilization and floorplan checks hold the layouts to it (they fail one grid step off it, and on the release 1.0 outline). The outline was fixed after its trial at placement and global route (run ``r20_derivative_trial``) and does not move during closure. The locked ``die_area_um2`` goals stay at the release 1.0 outline as a ceiling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Core (um)
+     - Release 1.0
+   * - slice
+     - 140.832 x 149.580
+     - 21,065.7
+     - 136.512 x 145.260 (19,829.7 um2), 54.9% in cells and banks at the floorplan
+     - 149.904 x 160.920, 24,122.6 um2, 47.7%
+   * - cluster
+     - 609.336 x 381.510 (1.597:1)
+     - 232,467.8
+     - the whole die, with the spine from y = 154.710 to 226.800 um
+     - 645.624 x 404.190, 260,954.8 um2
+
+The derivative is 10.9% smaller than release 1.0 at both levels. Its floorplan:
+
+* Banks. Two banks stand at each end of the slice's south edge, flush with the core's sides, at x = 2.160, 28.944, 95.040 and 121.824 um and y = 2.160 um. The west pair is mirrored (MY) so that its pins face east; the east pair keeps R0, pins west. The inner bank of each pair faces the logic band between the pairs (x = 45.664 to 95.040 um over the banks' 84 um), and the outer one reaches it through its 10 um channel. The band holds the logic that reads and writes the banks, which a row of banks in the middle of the edge would leave in two bands 14.8 um wide.
+* Logic. The engine band is as in release 1.0, 89.96 x 29.16 um under a 10.8 um strip along the north edge. The rest of the logic takes the band between the bank pairs and the region above the banks, placed at a density of 0.55 (0.60 at release 1.0, which left two M2 edges over at the first global route).
+* Pins. All 688 signal pins stay on the slice's north edge, the spine edge, on M5 at a 0.144 um pitch (0.192 um at release 1.0), from x = 4.140 to 106.524 um: the command bus and status from 4.140 to 36.396 um, random bits from 37.116 to 37.404, clock, reset and scan from 38.124 to 40.140, the exchange input from 40.860 to 60.156 and output from 60.876 to 81.468, records from 82.188 to 100.908 and colors from 101.628 to 106.524. The cluster's pins stay on their edges at a 0.64 um spacing.
+* Spine. The spine stays 72 um high: its rows are 15.0% full, and its height comes from the 1.6:1 aspect with the slices and from the routes beside the keep-out (M4 70.9%, M6 66.5% in the route check, run ``r20_derivative_trial``).
+* Keep-out. The monitor's keep-out is the box from (193.104, 198.720) to (213.138, 218.700) um, a third of the way in from the west edge in the north half of the spine.
+* Bumps. 84 bumps at a 50 um pitch, 42 of VDD and 42 of VSS in a checkerboard centred on the keep-out, none above it: 12 columns with centre lines from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. ``signoff/gce_cluster.derivative.bumps.toml`` lists their feed points. The strips along the north and east edges are 47.8 and 31.2 um wide (59 and 52 um at release 1.0), and the north-east corner is 57 um from the nearest bump and 92 um from the nearest VDD bump (122 um at release 1.0).
+
+* IR. The grid is release 1.0's, unchanged. On the workload (run ``r21_derivative_signoff``) the slice drops 0.523% on VDD and 0.519% on VSS (share 0.6%), the cluster 0.876% and 0.718% (share 1.2%), and the worst clock cell 1.304% on VDD and 1.226% on VSS over both levels (limit 1.6%; 1.356% and 1.218% at release 1.0). The plan's estimate of about 1.53%, scaled from release 1.0 by current density, did not come true because the bump array moved with the keep-out: the cluster's worst drop at a slice fell from 6.24 to 5.52 mV, its north-east corner now being 92 um from the nearest VDD bump in place of 122 um. No grid change was needed, so none was made. At 1.25 times the power the static drops scale by 1.25: 1.63% and 1.53% at the clock cells (limit 2%), 1.75% and 1.55% over both levels (limit 3%).
+
 Known limits
 ------------
 

@@ -2,8 +2,9 @@
 
 THREADS ?= 8
 BUILD ?= build
-# The outline that the floorplans build, a row of flow/outlines.txt
-OUTLINE ?= release-1.0
+# The outline that the floorplans build, a row of flow/outlines.txt: the derivative of release 1.1 (release-1.0 for
+# release 1.0's outline)
+OUTLINE ?= derivative
 export OUTLINE
 # The flow scripts' platform, where the machine keeps it unless the environment says otherwise
 FLOW_HOME ?= /opt/orfs/flow

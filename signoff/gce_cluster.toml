@@ -3,15 +3,13 @@ include = ["signoff/gce_cluster.limits.toml", "signoff/gce_cluster.$outline.bump
 design = "designs/gce_cluster.json"
 patience = 3
 
-# The outline built (make's OUTLINE, a row of flow/outlines.txt), whose bumps the run reads; and the layout that a
-# run reads: 9_final signs off; 5_placed gives a placed IR run of a trial outline
+# The outline built (make's OUTLINE, a row of flow/outlines.txt), whose bumps the run reads
 [vars]
-outline = "release-1.0"
-layout = "9_final"
+outline = "derivative"
 
 [files]
 synth = "build/gce_cluster/synth/synth.v"
-def = "build/gce_cluster/$layout.def"
+def = "build/gce_cluster/9_final.def"
 gds = "build/gce_cluster/9_final.gds"
 
 # Scan enable at 0, functional paths

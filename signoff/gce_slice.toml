@@ -2,13 +2,9 @@
 include = "signoff/gce_slice.limits.toml"
 design = "designs/gce_slice.json"
 
-# The layout that a run reads: 9_final signs off; 5_placed gives a placed IR run of a trial outline
-[vars]
-layout = "9_final"
-
 [files]
 synth = "build/gce_slice/synth/synth.v"
-def = "build/gce_slice/$layout.def"
+def = "build/gce_slice/9_final.def"
 gds = "build/gce_slice/9_final.gds"
 
 # Scan enable at 0, functional paths

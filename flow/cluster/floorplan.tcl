@@ -33,7 +33,7 @@ puts [format "Slice %.3f x %.3f um, cluster %.3f x %.3f um (aspect %.2f), spine 
 
 # Hold the outline to the stated one
 # The outline table (flow/outlines.txt) states the cluster's outline for each revision; OUTLINE names the row.
-set outline_name [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]
+set outline_name $::env(OUTLINE)
 set stated {}
 set outline_file [open flow/outlines.txt]
 foreach line [split [read $outline_file] \n] {

@@ -7,5 +7,9 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $::env(CLUSTER_SLICE_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole outline at 0.3 um a pixel, supply nets hidden so that the cells show
-save_image -resolution 0.3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Draw the whole outline, by default at 0.3 um a pixel, supply nets hidden so that the cells show
+set resolution 0.3
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

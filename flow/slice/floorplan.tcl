@@ -36,7 +36,7 @@ puts [format "outline at %.0f%%: %.3f x %.3f um, core %.1f um2" [expr {100 * $ut
 # Take the stated outline
 # The outline table (flow/outlines.txt) states each revision's outline; OUTLINE names the row. The release 1.0
 # outline is the one sized above, rounded up to the grids; a derivative departs from the 48% start.
-set outline_name [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]
+set outline_name $::env(OUTLINE)
 set outline_row {}
 set outline_file [open flow/outlines.txt]
 foreach line [split [read $outline_file] \n] {

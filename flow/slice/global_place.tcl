@@ -68,7 +68,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set density {}
 set outline_file [open flow/outlines.txt]
 foreach line [split [read $outline_file] \n] {
-  if {[lindex $line 0] eq [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release-1.0"}]} {
+  if {[lindex $line 0] eq $::env(OUTLINE)} {
     set density [lindex $line 8]
   }
 }
