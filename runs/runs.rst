@@ -206,3 +206,23 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 6,590 and 7,065 (top's own)
+   * - ``r20_derivative_trial``
+     - both
+     - 0315143
+     - derivative outline (slice 140.832 x 149.580 um, cluster 609.336 x 381.510 um) at placement and global route: three attempts, the third with no overflow; first IR of the slice
+     - +0.6 (slice, SS with scan, after repair at global route)
+     - 0
+     - +10.1 (slice, FF, at global route)
+     - 2, 1, then 0 (slice)
+     -
+     - 6,557 (slice at global route)
+   * - ``r21_derivative_signoff``
+     - both
+     - 0315143, 6e2e739
+     - derivative outline: whole sign-off runs with --record, SIGNOFF PASS at both levels, own checks passed, clock-cell IR 1.304%; rebuilt byte-identical on 6e2e739
+     - +20.2 and +86.8
+     - 0
+     - +10.5 and +8.4
+     - 0
+     - 0
+     - 6,601 and 7,369 (top's own)
