@@ -76,6 +76,9 @@ ci-early: $(SLICE_BUILD)/5_placed.odb $(CLUSTER_BUILD)/5_placed.odb views-slice
 	signoff run signoff/gce_cluster.toml -D outline=$(OUTLINE) --early $(CLUSTER_BUILD)/5_placed.def --out $(CI_OUT)/ci_cluster_early
 
 # Floorplan and scan targets of the placed cluster, and the slice's utilization from its floorplan on
+# Both outline checks then run on their fault copies: one grid step off the stated outline, and another row's outline.
 ci-floorplan: $(CLUSTER_BUILD)/5_placed.odb
 	$(MAKE) check-cluster
+	$(MAKE) check-cluster-fault
 	$(MAKE) utilization CHECK_SLICE_DEF=$(SLICE_BUILD)/5_placed.def CHECK_CLUSTER_DEF=$(CLUSTER_BUILD)/5_placed.def
+	$(MAKE) utilization-fault CHECK_CLUSTER_DEF=$(CLUSTER_BUILD)/5_placed.def

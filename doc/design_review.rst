@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to N4 the state at one engine, the design as built.
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to D3 the state at one engine, the design as built (release 1.1 from D1 on).
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +256,9 @@ The plan was reviewed against the requirements before design work, by reading al
    * - N2
      - The routed slice leaves bands beside its SRAM row empty, left and right of the four banks, about an eighth of the core by the routed picture, at 47.7% utilization at the floorplan.
      - minor
-     - None in release 1.0, whose outline is frozen in the limits. The space is the first to recover, in a later area-recovery job on a derivative outline.
+     - None in release 1.0, whose outline is frozen in the limits. Release 1.1 recovers the space on a derivative outline: two banks at each end of the south edge with their pins facing a logic band between the pairs, slice 140.832 x 149.580 um and cluster 609.336 x 381.510 um.
      - that derivative's own sign-off
-     - open, accepted for release 1.0
+     - closed in release 1.1: SIGNOFF PASS at both levels in release form, 21,065.7 um2 a slice and 232,467.8 um2 the cluster (10.9% less), the slice at 54.9% at the floorplan and 61.6% routed, the band between the bank pairs full in the routed picture (``r21_derivative_signoff``, ``r22_release_1_1``); a strip about 10 um wide along the east edge above the east banks stays empty
    * - N3
      - The top synthesizes to 29,756 cells of its own against the 32,000 that its limits plan (twice the plan's 16,000), so a later change at the top has about 7% room before it passes the planned count.
      - minor
@@ -271,3 +271,21 @@ The plan was reviewed against the requirements before design work, by reading al
      - Width 1, with full-mask XOR gates in every other port cycle; the specification's Throughput section gives the table of widths 1 to 8 and the reason.
      - bench run ``test=workload`` with ``+and_mask_width`` from 1 to 8
      - accepted: 111.1 AND gates a thousand cycles, 11.6% and 2.38 beats at width 1 (``r16_signoff``)
+   * - D1
+     - The derivative moves an outline that the requirements fix at RTL freeze: the slice from 149.904 x 160.920 um and the cluster from 645.624 x 404.190 um, the keep-out to about (193.1, 198.7) to (213.1, 218.7) um, and the slice from 47.7% to 54.9% of its core, outside the own utilization check's 46 to 50% band. The locked ``die_area_um2`` goals stay at the 1.0 outline, so sign-off alone would pass any slice up to 24,123 um2, and a floating outline could drift during closure.
+     - serious
+     - The derivative is a new revision with the same RTL. Its outline is stated once in ``flow/outlines.txt`` (selected by ``OUTLINE``) and in the specification, with its utilization band, keep-out box and bump list, as a departure from the 48% start made for area recovery. Both floorplans stop on another outline, and the own utilization check (slice and cluster) and the cluster's floorplan check hold the layouts to the stated one. Release 1.0 keeps its outline at commit 5e85e21, and the table keeps its row.
+     - ``make utilization-fault`` (the slice one site pair wider and two rows taller, the cluster two rows taller, and both levels held to release 1.0's row) and ``make check-cluster-fault`` (the cluster one site wider), in CI; the outline fixed after ``r20_derivative_trial``
+     - passed: every fault run failed the check for the outline, and the clean layouts passed (``r21_derivative_signoff``, CI); the outline did not move after the trial
+   * - D2
+     - The plan's first outline figures were off the grids: 141.0 x 149.6 um rounds up to 141.264 x 150.120 um (21,206.6 um2 against 21,100), and the cluster to 233,787 um2 against 233,000.
+     - minor
+     - State grid-exact figures: slice 140.832 x 149.580 um (21,065.7 um2, 54.9%), cluster 609.336 x 381.510 um (232,468 um2, 1.597:1); the 60% outline 135.216 x 142.560 um, cluster 215,658 um2.
+     - the floorplans print the built outline and stop unless it is the table's; ``make ci-outlines`` checks that the specification states every row of the table, and fails on a table one grid step off
+     - passed: the slice's floorplan printed 140.832 x 149.580 um and the cluster's 609.336 x 381.510 um as stated (``r20_derivative_trial``); ``ci-outlines`` passed and its fault run failed as it must
+   * - D3
+     - IR at the clock cells, not routing, may limit the smaller outlines: scaling release 1.0's worst clock-cell drop (3.25 mV slice plus 6.24 mV cluster, 1.356%) by current density gives about 1.53% at 54.9% and 1.66% at 60% against 1.6%, with the same grid and 84 bumps.
+     - serious
+     - Measure each outline's IR from its first layout at both levels with the workload's activity and the clock-cell sum; try the 60% outline only after a planned grid change, judged from that IR run of both levels.
+     - IR runs of the derivative's first layouts (the sign-off command's power check stops on a placed layout, so the first routed one, built from the first placement unchanged) and ``make ir-clock``
+     - passed at 54.9%: 1.304% on VDD and 1.226% on VSS at the clock cells (``r21_derivative_signoff``), since the bump array moved with the keep-out and the cluster's part fell from 6.24 to 5.52 mV; no grid change was needed. Open at 60%: built to global route only (2 M2 edges over), IR not measured, not tried for release 1.1

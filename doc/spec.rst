@@ -347,7 +347,7 @@ Every slice port is registered on both sides of the boundary. Inside the slice e
 Floorplan
 ---------
 
-The cluster is a 1.6:1 rectangle made of two rows of four slices with the spine between them. Its outline follows from the slice:
+The cluster is a 1.6:1 rectangle made of two rows of four slices with the spine between them. This section derives release 1.0's outline; release 1.1 builds the smaller derivative outline of the section Derivative outline, with the same arrangement of slices, channels and spine. The outline follows from the slice:
 
 * slice outline from the first synthesis at 48% utilization (cell and SRAM area over core area), with the slice width w and height h tied by the cluster's aspect
 * cluster width 4w + 3 x 12 um channels + 2 x 5 um margins
@@ -373,7 +373,7 @@ The slice synthesis at one engine gives 5,266 um2 of cells and 5,618 um2 of SRAM
 
 The spine keeps its 72 um. Its global route over the slice abstracts has no overflow, and uses 72.5% of M4 and 64.6% of M6 beside the keep-out and 52.7% and 44.4% at the hub (run ``r15_one_engine``).
 
-Slices 0 to 3 form the south row from west to east and 4 to 7 the north row, mirrored about the x axis so that every slice's pins face the spine. Inside a slice the four SRAMs sit in a row along the far edge, each with a 10 um routing channel on its pin side, and the engine sits in a band beside the spine edge, 90 um wide and centred on it, since a round's wires reach across the whole state and a band stretched over the full width ran out of horizontal tracks. Label prep lies between the banks and the engine, and issue, assembly and the ports along the spine edge, where all signal pins are.
+Slices 0 to 3 form the south row from west to east and 4 to 7 the north row, mirrored about the x axis so that every slice's pins face the spine. Inside a slice the four SRAMs sit along the far edge, each with a 10 um routing channel on its pin side (in a row in the middle at release 1.0, in two pairs at the ends at release 1.1), and the engine sits in a band beside the spine edge, 90 um wide and centred on it, since a round's wires reach across the whole state and a band stretched over the full width ran out of horizontal tracks. Label prep lies between the banks and the engine, and issue, assembly and the ports along the spine edge, where all signal pins are.
 
 The west end of the spine holds descriptor steering, INPUT pairing and random bits beside the west pins. The exchange hub sits in the middle and the record merge at the east end beside the east pins. The AHB-Lite registers and clock-domain wrappers sit at the middle of the spine's south side, and their pins on the south edge reach them on M7 over a south-row slice. The voltage and process monitor's keep-out is a 20 x 20 um box centered a third of the way in from the west edge, in the north half of the spine, with a placement blockage and routing blockages on M1 to M7, and no bump above it.
 
@@ -382,7 +382,7 @@ Power grid
 
 Each slice has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has its own M1, M2, M5 and M6 grid in the spine, and M7 straps over the whole cluster that land on the slices' M6 pins, one pair every 5.4 um to match the slices' M6 pitch. M8 and M9 carry power alone, so they are dense meshes: M8 straps 2 um wide (the layer's widest) in pairs at a 6 um pitch, and M9 straps 4 um wide in pairs at a 12.5 um pitch.
 
-The bumps sit at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, centred on the keep-out so that none lies above it. Every bump column therefore carries both nets. The array runs in 7 rows from y = 45 to 345 um and 12 columns, and keeps bumps 10 um clear of the die edge, so a row or column that would fall nearer is left out. Inside the array every point is within about 50 um of a bump of each net, but the strips along the north and east edges are about 59 and 52 um wide, and the north-east corner is 122 um from the nearest VDD bump. Under each column a VDD strap runs west of the centre line and a VSS strap east of it, so every pad covers one whole M9 strap of its own net. The keep-out cuts M1 to M7 only, and the M8 and M9 meshes carry the current past it.
+The bumps sit at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, centred on the keep-out so that none lies above it. Every bump column therefore carries both nets. On release 1.0's outline the array runs in 7 rows from y = 45 to 345 um and 12 columns (the derivative's array is in the section Derivative outline), and keeps bumps 10 um clear of the die edge, so a row or column that would fall nearer is left out. Inside the array every point is within about 50 um of a bump of each net, but the strips along the north and east edges are about 59 and 52 um wide, and the north-east corner is 122 um from the nearest VDD bump. Under each column a VDD strap runs west of the centre line and a VSS strap east of it, so every pad covers one whole M9 strap of its own net. The keep-out cuts M1 to M7 only, and the M8 and M9 meshes carry the current past it.
 
 The static IR limit is 3% of the supply at 1.25 times the power-virus power, so 2.4% at the workload's own power, and 2% at every clock buffer and clock gate, so 1.6%. The drops of the two levels add. The cluster grid keeps 1.2% and the slice 0.6%, which meets 2.4% anywhere, and the project's own script holds the sum at every clock cell to 1.6%. For IR each SRAM counts exactly 3 mW, read every cycle. The kit's SRAM Liberty already charges about 3 mW of clock power, so the power analysis reads a run-time copy of it without its power groups and adds the 3 mW.
 
@@ -394,7 +394,7 @@ Each slice builds its own tree from its ``core_clk`` pin, with the SRAM clock pi
 RTL freeze
 ----------
 
-The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database. Release 1.0 signs off these layouts with the outlines as ``die_area_um2`` goals in the limits (run ``r19_release``).
+The RTL is frozen at commit a6624fd, on which both levels pass their whole sign-off runs (``r16_signoff``, ``r17_make_signoff``). Its RTL has not changed since commit 3ea6397. The outlines are fixed with it: the slice at 149.904 x 160.920 um (24,122.6 um2) and the cluster at 645.624 x 404.190 um (260,954.8 um2), as the floorplan section derives them. From here on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen database. Release 1.0 signs off these layouts with the outlines as ``die_area_um2`` goals in the limits (run ``r19_release``). Release 1.1 builds the same RTL on the derivative outline, stated below, and keeps those goals as a ceiling (run ``r22_release_1_1``).
 
 Derivative outline
 ------------------
