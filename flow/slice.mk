@@ -106,7 +106,7 @@ check-flow-faults: $(SLICE_NETLIST) $(SLICE_BUILD)/2_power.odb
 	{ cat $(SLICE_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(SLICE_FAULTS)/unmatched.sdc
 	$(call expect_failure,unconstrained,$(MAKE) floorplan-slice SLICE_BUILD=$(SLICE_FAULTS)/unconstrained SLICE_SDC=$(SLICE_FAULTS)/unconstrained.sdc,unconstrained)
 	$(call expect_failure,unmatched,$(MAKE) floorplan-slice SLICE_BUILD=$(SLICE_FAULTS)/unmatched SLICE_SDC=$(SLICE_FAULTS)/unmatched.sdc,matches nothing)
-	$(call expect_failure,macro,$(MAKE) floorplan-slice SLICE_BUILD=$(SLICE_FAULTS)/macro SLICE_OUTLINE="100.008 172.8",illegal macros)
+	$(call expect_failure,macro,$(MAKE) floorplan-slice SLICE_BUILD=$(SLICE_FAULTS)/macro SLICE_OUTLINE="80.352 172.8",illegal macros)
 	$(call expect_failure,supply,mkdir -p $(SLICE_FAULTS)/supply && \
 	  STAGE_INPUT=$(SLICE_BUILD)/2_power.odb STAGE_OUT=$(SLICE_FAULTS)/supply/cut $(PNR) flow/slice/plant_fault.tcl && \
 	  STAGE_INPUT=$(SLICE_FAULTS)/supply/cut.odb STAGE_OUT=$(SLICE_FAULTS)/supply/3_scan $(PNR) flow/slice/scan.tcl,supply net VDD is cut)
