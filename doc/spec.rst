@@ -300,7 +300,7 @@ The plan estimated about 27,000 cells a slice and 16,000 at the top, about 232,0
      - 34,832
      - 7,992
 
-The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate.
+The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate. On release 1.1's derivative outline a slice holds 42,847 cells besides its taps and the top 52,247, so the cluster holds 395,023 (run ``r21_derivative_signoff``).
 
 Clocks and modes
 ----------------
