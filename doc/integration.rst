@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page come from the layouts of commit a6624fd, their sign-off runs (run ``r16_signoff``) and the hand-off run on them (run ``r18_handoff``). The release run of release 1.0 (run ``r19_release``) rebuilt the same layouts, byte for byte, and gave the same figures.
+The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page are release 1.1's: the layouts of commit 6e2e739 on the derivative outline, their sign-off runs (run ``r21_derivative_signoff``) and the release run, which rebuilt the same layouts and made the hand-off on them (run ``r22_release_1_1``). Release 1.0's figures, on its larger outline, are in runs ``r16_signoff``, ``r18_handoff`` and ``r19_release`` at commit 5e85e21.
 
 Views
 -----
@@ -107,7 +107,7 @@ A slice port has 611 ps outside the slice each way in the functional mode (65% o
 Placement and pins
 ------------------
 
-The cluster's outline is 645.624 x 404.190 um and the slice's 149.904 x 160.920 um. The cluster is two rows of four slices with a 72 um spine between them, from y = 166.050 to 238.140 um. The cluster's abstract blocks M1 to M9 over the whole outline apart from its pins, so route nothing of your own across it.
+The cluster's outline is 609.336 x 381.510 um and the slice's 140.832 x 149.580 um, the derivative outline of release 1.1 (release 1.0, commit 5e85e21, had 645.624 x 404.190 um and 149.904 x 160.920 um). The cluster is two rows of four slices with a 72 um spine between them, from y = 154.710 to 226.800 um. The cluster's abstract blocks M1 to M9 over the whole outline apart from its pins, so route nothing of your own across it.
 
 .. list-table:: Cluster pins
    :header-rows: 1
@@ -125,14 +125,14 @@ The cluster's outline is 645.624 x 404.190 um and the slice's 149.904 x 160.920 
      - ``ahb_*``, ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M7
 
-The slice has all 688 signal pins on M5 along its spine edge, which is its north edge in its own frame. The south row is mirrored about the x axis, so every slice faces the spine. ``pins.txt`` of each level gives the span of every pin group along its edge.
+The slice has all 688 signal pins on M5 along its spine edge, which is its north edge in its own frame, at a 0.144 um pitch from x = 4.140 to 106.524 um in the slice's frame. The south row is mirrored about the x axis, so every slice faces the spine. ``pins.txt`` of each level gives the span of every pin group along its edge.
 
-Keep the voltage and process monitor in the keep-out, a 20.034 x 19.980 um box from (205.200, 210.060) to (225.234, 230.040) um in the cluster's frame, a third of the way in from the west edge in the north half of the spine. The cluster has no cells and no routing on M1 to M7 inside it, and no bump above it. Its M8 and M9 meshes pass over it.
+Keep the voltage and process monitor in the keep-out, a 20.034 x 19.980 um box from (193.104, 198.720) to (213.138, 218.700) um in the cluster's frame, a third of the way in from the west edge in the north half of the spine. The cluster has no cells and no routing on M1 to M7 inside it, and no bump above it. Its M8 and M9 meshes pass over it.
 
 Power
 -----
 
-The cluster takes its supply from 84 bumps at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, and none over the keep-out. Each bump is a 4 x 16 um VDD or VSS pin on M9 in the abstract. Sign-off feeds each bump at three points 5 um apart on the M9 strap under it, which ``signoff/gce_cluster.bumps.toml`` lists. The slice's supply pins are its M6 straps across its whole width, which the cluster's M7 straps reach.
+The cluster takes its supply from 84 bumps at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, and none over the keep-out. Each bump is a 4 x 16 um VDD or VSS pin on M9 in the abstract. Their centre lines form 12 columns from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. Sign-off feeds each bump at three points 5 um apart on the M9 strap under it, which ``signoff/gce_cluster.derivative.bumps.toml`` lists (``signoff/gce_cluster.release-1.0.bumps.toml`` for release 1.0's outline). The slice's supply pins are its M6 straps across its whole width, which the cluster's M7 straps reach.
 
 The static IR limit is 3% of the supply at 1.25 times the power-virus power, which is 2.4% at the workload's own power, counted from ideal supplies at the bumps. It is shared as below. The drops of the two levels add, because the slice's grid hangs from the cluster's.
 
@@ -146,19 +146,19 @@ The static IR limit is 3% of the supply at 1.25 times the power-virus power, whi
    * - slice grid
      - 0.6
      - 0.75
-     - 0.464% and 0.400%
+     - 0.523% and 0.519%
    * - cluster grid, from the bumps to the slices' pins
      - 1.2
      - 1.5
-     - 0.892% and 0.951%
+     - 0.876% and 0.718%
    * - left for the chip above the bumps
      - 0.6
      - 0.75
      - 
 
-Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of 1.356 percent at the workload.
+Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of 1.304% on VDD and 1.226% on VSS at the workload (1.63% and 1.53% at 1.25 times).
 
-The cluster draws 289.1 mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries 12.3 mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
+The cluster draws 290.5 mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries 12.3 mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
 
 Clocks
 ------
@@ -189,15 +189,15 @@ Clocks
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 452 ps
-     - 334 ps
-     - 270 ps
+     - 446 ps
+     - 330 ps
+     - 265 ps
    * - ``fab_clk``
-     - 271 ps
-     - 203 ps
-     - 166 ps
+     - 303 ps
+     - 227 ps
+     - 185 ps
 
-Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is 30.9 ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
+Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is 44.6 ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
 
 Resets
 ------

@@ -68,6 +68,8 @@ Own checks
 * SRAM power: each bank counts 3.0000 mW.
 * IR at the clock cells: the slice's worst clock buffer (``clkbuf_leaf_195_core_clk``) drops 3.61 mV on VDD, and with the cluster's 5.52 mV at ``u_slice_7`` that is 1.304%; on VSS 1.226% (limit 1.6%). The cluster's own 912 clock cells see at most 0.553% and 0.613%. Over both levels the worst drop is 1.398% on VDD and 1.238% on VSS (limit 2.4%).
 
+The fault runs of the outline checks (``make utilization-fault check-cluster-fault``) all failed the checks as they must: the slice without its banks (26.56%, outside 53 to 57%), the slice one site pair wider (141.264 um) and two rows taller (150.120 um), the cluster two rows taller (381.780 um) and one site wider (609.390 um), and both levels held to release 1.0's row of the table. ``make ci-outlines`` found both rows of the table in the specification, and its copy of the table with the derivative's slice one site pair wider failed.
+
 At 1.25 times the power the static drops scale by 1.25: 1.63% and 1.53% at the clock cells (limit 2%), 1.75% and 1.55% over both levels (limit 3%).
 
 The IR maps are ``ir_slice_vdd_1_1.png``, ``ir_slice_vss_1_1.png``, ``ir_cluster_vdd_1_1.png`` and ``ir_cluster_vss_1_1.png``, blue for no drop and red for the worst; in the cluster's maps each slice draws its current through its supply pins as one node.

@@ -226,3 +226,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 6,601 and 7,369 (top's own)
+   * - ``r22_release_1_1``
+     - both
+     - 6e2e739
+     - release 1.1, make release from a clean checkout on the derivative outline: SIGNOFF PASS with --release at both levels, record matched, own checks passed, read-back within 0.002 ps, 6 of 6 hand-off faults caught; DEFs byte-identical to r21's
+     - +20.2 and +86.8
+     - 0
+     - +10.5 and +8.4
+     - 0
+     - 0
+     - 6,601 and 7,369 (top's own)

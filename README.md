@@ -2,48 +2,97 @@
 
 Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It garbles boolean circuits with the three-halves scheme: XOR and NOT gates are free, and an AND gate costs six Keccak-p[1600,12] hash calls and yields an output label and a 192-bit ciphertext with five control bits. Eight identical slices (`gce_slice`, a hardened partition with four 256x128 SRAMs and one hash engine each) sit under a top (`gce_cluster`) that steers descriptors, exchanges labels between slices, merges the garbled records and holds the AHB-Lite registers. The design is built in ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C.
 
-![Routed cluster](runs/cluster_small.png)
+![Routed cluster](runs/cluster_small_1_1.png)
 
-The routed cluster: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed.png`, and the IR maps of both levels at the power-virus load are `runs/ir_*.png`.
+The routed cluster of release 1.1: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps of both levels at the power-virus load are `runs/ir_*_1_1.png`. Release 1.0's pictures keep their names without the suffix.
 
-Release 1.0 of both levels is **signed off** at one engine a slice: `make release`, run on a clean checkout of commit 1542f30 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load and the frozen outlines within their `die_area_um2` goals; the project's own checks passed on the same layouts, and the hand-off views read back within 0.002 ps of sign-off's timing (`runs/r19_release.rst`). The layouts are byte-identical to those first signed off at commit a6624fd (`runs/r16_signoff.rst`, `runs/r17_make_signoff.rst`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.0](#release-10).
+Release 1.1 of both levels is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
 
 ## Targets
 
-The figures below come from the layouts of commit a6624fd, rebuilt unchanged at commit 1542f30, and the runs named in the last column (records in `runs/`). The release run `r19_release` gave the same figures as `r16_signoff`, where they were first recorded.
+The figures below are release 1.1's: the layouts of commit 6e2e739 on the derivative outline, rebuilt by the release run `r22_release_1_1` (first signed off in `r21_derivative_signoff`, whose layouts are byte-identical). Release 1.0's figures are in its section below and in `r19_release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +27.1 ps | `r19_release` |
-| Hold at FF, both modes, slice | slack >= 0 | +10.7 ps | `r19_release` |
-| Setup at SS, both modes, cluster | slack >= 0 | +88.3 ps | `r19_release` |
-| Hold at FF, both modes, cluster | slack >= 0 | +8.0 ps | `r19_release` |
-| Flat timing across both levels | slack >= 0 | setup +49.1 ps at SS, hold +7.8 ps at FF | `r19_release` |
-| Clock skew across the hierarchy | 100 ps | 30.9 ps at SS over 73,418 core registers | `r19_release` |
-| Clock-pin slew | 60 ps | 39.8 ps (slice), 24.3 ps (cluster) | `r19_release` |
-| Static IR, slice | 0.6% | 0.46% (VDD), 0.40% (VSS) | `r19_release` |
-| Static IR, cluster | 1.2% | 0.89% (VDD), 0.95% (VSS) | `r19_release` |
-| Static IR at clock cells, both levels | 1.6% | 1.356% (VDD), 1.218% (VSS) | `r19_release` |
-| Power at the workload | | 33.9 mW a slice, 289.1 mW the cluster (estimates, SRAMs at 3 mW) | `r19_release` |
-| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r19_release` |
-| SLVT share | 28% of cells | 6.21% over the whole cluster | `r19_release` |
-| Slice utilization at the floorplan | 48% | 47.7% | `r19_release` |
-| Global route overflow, router violations | 0 | 0 overflow at both levels (`r15_one_engine`); 0 router violations, shorts and opens at both levels (`r19_release`) | `r15_one_engine`, `r19_release` |
-| DRC and LVS | clean | clean at both levels | `r19_release` |
-| AND gates per 1,000 cycles | >= 111 | 111.1 | `r19_release` |
-| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r19_release` |
-| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r19_release` |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r19_release` |
-| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice), 20 of 20 (cluster) | `r19_release` |
-| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r19_release` |
-| Die area, slice | at most 24,123 um2 | 24,122.6 um2 (149.904 x 160.920 um) | `r19_release` |
-| Die area, cluster | at most 260,955 um2 | 260,954.8 um2 (645.624 x 404.190 um) | `r19_release` |
-| Outline | 1.6:1 | slice 149.904 x 160.920 um, cluster 645.624 x 404.190 um (1.597:1) | `r19_release` |
-| Cells, cluster | about 232,000 | 308,348 after synthesis, buffers and ties aside, 388,600 placed (8 x 42,514 and 48,488, without taps and fill) | `r19_release` |
+| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +20.2 ps | `r22_release_1_1` |
+| Hold at FF, both modes, slice | slack >= 0 | +10.5 ps | `r22_release_1_1` |
+| Setup at SS, both modes, cluster | slack >= 0 | +86.8 ps | `r22_release_1_1` |
+| Hold at FF, both modes, cluster | slack >= 0 | +8.4 ps | `r22_release_1_1` |
+| Flat timing across both levels | slack >= 0 | setup +57.2 ps at SS, hold +8.3 ps at FF | `r22_release_1_1` |
+| Clock skew across the hierarchy | 100 ps | 44.6 ps at SS over 73,418 core registers | `r22_release_1_1` |
+| Static IR, slice | 0.6% | 0.523% (VDD), 0.519% (VSS) | `r22_release_1_1` |
+| Static IR, cluster | 1.2% | 0.876% (VDD), 0.718% (VSS) | `r22_release_1_1` |
+| Static IR at clock cells, both levels | 1.6% | 1.304% (VDD), 1.226% (VSS) | `r22_release_1_1` |
+| Power at the workload | | 34.0 mW a slice, 290.5 mW the cluster (estimates, SRAMs at 3 mW) | `r22_release_1_1` |
+| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r22_release_1_1` |
+| SLVT share | 28% of cells | 4.90% over the whole cluster | `r22_release_1_1` |
+| Slice utilization at the floorplan | the stated outline's band, 53 to 57% (48% start at release 1.0) | 54.9% | `r22_release_1_1` |
+| Global route overflow, router violations | 0 | 0 overflow at both levels (`r20_derivative_trial`); 0 router violations, shorts and opens at both levels (`r22_release_1_1`) | `r20_derivative_trial`, `r22_release_1_1` |
+| DRC and LVS | clean | clean at both levels | `r22_release_1_1` |
+| AND gates per 1,000 cycles | >= 111 | 111.1 | `r22_release_1_1` |
+| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r22_release_1_1` |
+| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r22_release_1_1` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r22_release_1_1` |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice, survivor 104 equivalent), 20 of 20 (cluster) | `r22_release_1_1` |
+| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r22_release_1_1` |
+| Die area, slice | at most 24,123 um2 (release 1.0's outline as a ceiling) | 21,065.7 um2 (140.832 x 149.580 um), the stated outline | `r22_release_1_1` |
+| Die area, cluster | at most 260,955 um2 (release 1.0's outline as a ceiling) | 232,467.8 um2 (609.336 x 381.510 um), the stated outline | `r22_release_1_1` |
+| Outline | 1.6:1 | cluster 609.336 x 381.510 um (1.597:1) | `r22_release_1_1` |
+| Cells, cluster | about 232,000 | 308,348 after synthesis, buffers and ties aside, 395,023 placed (8 x 42,847 and 52,247, without taps and fill) | `r22_release_1_1` |
+
+## Release 1.1
+
+Release 1.1 is the derivative outline of both levels, with the RTL, the testbench and its test data of release 1.0. It takes back the empty bands beside the slice's bank row (design review N2): two banks stand at each end of the slice's south edge with their pins facing a logic band between the pairs, and the slice shrinks from 149.904 x 160.920 um to 140.832 x 149.580 um, the cluster from 645.624 x 404.190 um to 609.336 x 381.510 um, 10.9% less area at both levels. The outline is stated in `flow/outlines.txt` and in the specification (Derivative outline), the make setting `OUTLINE` picks it (`derivative`, the default; `release-1.0` builds release 1.0's outline with today's flow), and the own utilization and floorplan checks hold the layouts to it.
+
+Its RTL, constraints, flow, checks and sign-off configurations are those of commit 6e2e739, on which the release run ran; the commits after it change the documents, the run records and the CI steps (`ci.mk`), not the flow. The release run is `r22_release_1_1`: `make release` on a fresh clone of 6e2e739 with an empty build folder on 8 threads, 104 minutes.
+
+* SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
+* SIGNOFF PASS gce_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults.
+* Both runs used the command's release form (`--release`), with an empty pending list, so nothing stood open, and each level's record check matched the figures recorded in `r21_derivative_signoff` (22 of 22 and 23 of 23).
+* Die area: 21,065.7 um2 at the slice and 232,467.8 um2 at the cluster, against release 1.0's 24,122.6 and 260,954.8 um2, which the locked `die_area_um2` goals keep as a ceiling (at most 24,123 and 260,955). The own utilization and floorplan checks hold both levels to the stated derivative outline.
+* IR at the clock cells over both levels: 1.304% (VDD) and 1.226% (VSS) at the workload against 1.6%, 1.630% and 1.532% at 1.25 times its power against 2%.
+* Every own check passed on the same layouts (SLVT share, utilization and outline, flat timing, skew, IR at the clock cells, keep-out and bumps, SRAM power, exchange latency, scan flush of both levels, reset from X).
+* The hand-off read back within 0.002 ps of sign-off's timing at every port endpoint of both levels, in both modes at SS, TT and FF (tolerance 2 ps), and its six fault cases were all caught.
+* Both final DEF files are byte-identical to those first signed off in `r21_derivative_signoff`.
+
+The trial of the outline (`r20_derivative_trial`) tried three floorplans and placements on it: the split banks at release 1.0's placement density of 0.60 left 2 M2 edges over at the first global route, a sparser engine band 1, and a density of 0.55 outside the band none. The outline was then fixed and signed off whole (`r21_derivative_signoff`), and did not move. The IR at the clock cells came out at 1.304%, below release 1.0's 1.356%, where scaling release 1.0 by current density had given about 1.53%: the bump array moved with the keep-out, and the cluster's far corner is now nearer a VDD bump. No grid change was needed.
+
+| Figure | Release 1.0 (`r19_release`) | Release 1.1 (`r22_release_1_1`) |
+|---|---|---|
+| Die area, slice | 24,122.6 um2 (149.904 x 160.920 um) | 21,065.7 um2 (140.832 x 149.580 um) |
+| Die area, cluster | 260,954.8 um2 (645.624 x 404.190 um) | 232,467.8 um2 (609.336 x 381.510 um) |
+| Slice utilization (cells and banks over the core): floorplan, routed | 47.7%, 53.6% | 54.9%, 61.6% |
+| Cluster utilization (the top's cells and the slices over the die), routed | 76.7% | 75.7% |
+| Cells as placed (slice, top's own, cluster) | 42,514, 48,488, 388,600 | 42,847, 52,247, 395,023 |
+| Setup at SS, slice and cluster | +27.1 ps, +88.3 ps | +20.2 ps, +86.8 ps |
+| Hold at FF, slice and cluster | +10.7 ps, +8.0 ps | +10.5 ps, +8.4 ps |
+| Flat timing, setup at SS and hold at FF | +49.1 ps, +7.8 ps | +57.2 ps, +8.3 ps |
+| Skew at SS across the hierarchy | 30.9 ps | 44.6 ps |
+| IR, slice, VDD and VSS (share 0.6%) | 0.464%, 0.400% | 0.523%, 0.519% |
+| IR, cluster, VDD and VSS (share 1.2%) | 0.892%, 0.951% | 0.876%, 0.718% |
+| IR at the clock cells, VDD and VSS (limit 1.6%) | 1.356%, 1.218% | 1.304%, 1.226% |
+| IR at the clock cells at 1.25 times the power (limit 2%) | 1.70%, 1.52% | 1.63%, 1.53% |
+| IR over both levels at 1.0 and 1.25 times, worst net (limits 2.4% and 3%) | 1.36%, 1.70% | 1.40%, 1.75% |
+| Bumps | 84 (42 VDD, 42 VSS) | 84 (42 VDD, 42 VSS) |
+| Power at the workload, slice and cluster | 33.9 mW, 289.1 mW | 34.0 mW, 290.5 mW |
+| SLVT share over the cluster | 6.21% | 4.90% |
+| AND gates a thousand cycles | 111.1 | 111.1 |
+
+The drops at 1.25 times the power are the measured static drops times 1.25, since a static drop is linear in the load current.
+
+Closed in release 1.1: the derivative outline of both levels, stated and held by the own checks; the sign-off of both levels in both modes at both corners in the command's release form, with the IR limits met under the power-virus load; the own checks; the hand-off views with their read-back; design review N2 (closed with the figures above) and D1 to D3.
+
+Open in release 1.1, each with its reason:
+
+* The second derivative outline at 60% (slice 135.216 x 142.560 um, cluster 215,658 um2) was built only to global route, where it left 2 M2 edges over; its IR was not measured, so it was not tried for release 1.1. With 0.30% left at the clock cells on VDD at 54.9%, a placed IR run of both levels on it, with a grid change planned for its margin, is the next step.
+* The slice leaves a strip about 10 um wide empty along its east edge above its east banks, since its pins end at x = 106.5 um (`r20_derivative_trial`).
+* The open items of release 1.0 below stay as they were, apart from the area (N2), with the cluster at 395,023 cells as placed.
+
+To rebuild release 1.1's hand-off from the committed files, run `make release THREADS=8` from the project's root on commit 6e2e739 or later, with an empty `build/` (about 105 minutes on 8 threads).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` on main. Its RTL, constraints, flow, checks and sign-off configurations are those of commit 1542f30, on which the release run ran; the commits after it change only the documents and the run records. The layouts that it signs off are the ones built from commit 1542f30, and their final DEF files are byte-identical to those of commit a6624fd (`r16_signoff`, `r17_make_signoff`), at which the RTL was frozen.
+Release 1.0 is commit 5e85e21 on main, tagged `v1.0` (a tag does not travel with every copy, so the hash names it). Its RTL, constraints, flow, checks and sign-off configurations are those of commit 1542f30, on which the release run ran; the commits after it change only the documents and the run records. The layouts that it signs off are the ones built from commit 1542f30, and their final DEF files are byte-identical to those of commit a6624fd (`r16_signoff`, `r17_make_signoff`), at which the RTL was frozen.
 
 The release run is `r19_release`: `make release` on a fresh clone of 1542f30 with an empty build folder on 8 threads, 108.6 minutes.
 
@@ -65,27 +114,27 @@ Open in release 1.0, each with its reason (see Status for where each is written 
 * Mutants: slice mutant 104 in the hash scheduler survives and is equivalent (design review, L5).
 * Area: the slice's empty bands beside its SRAM row, about an eighth of its core, are left for an area-recovery job on a derivative outline (design review, N2), and the top has about 7% room below its planned 32,000 cells (N3).
 
-To rebuild the hand-off from the committed files, check out `v1.0` and run `make release THREADS=8` from the project's root with an empty `build/` (about 110 minutes on 8 threads). It rebuilds both levels, signs them off, runs the own checks, and leaves the views, constraints, timing and IR reports and the read-back in `build/handoff`, as `doc/integration.rst` describes. `make signoff` followed by `make handoff` builds the same views without the release bars.
+To rebuild release 1.0's hand-off from the committed files, check out commit 5e85e21 (`v1.0`) and run `make release THREADS=8` from the project's root with an empty `build/` (about 110 minutes on 8 threads). It rebuilds both levels, signs them off, runs the own checks, and leaves the views, constraints, timing and IR reports and the read-back in `build/handoff`, as `doc/integration.rst` describes. `make signoff` followed by `make handoff` builds the same views without the release bars.
 
 ## Status
 
-Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`).
 
 Open, and written down where they belong:
 
-* The cluster holds about 388,600 cells as placed against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
+* The cluster holds 395,023 cells as placed in release 1.1 (388,600 in release 1.0) against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
 * Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
 * Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
 * One mutant survives at the slice, 104 in the hash scheduler, which is equivalent (the argument is in the design review, L5).
 * The plan's "every bank busy each cycle" cannot be reached through a port that admits one gate a cycle. The power virus reaches 11.6% bank occupancy, and every SRAM counts 3 mW for IR.
-* The slice leaves bands beside its SRAM row empty, about an eighth of its core, which a later area-recovery job on a derivative outline can take back; the outline of release 1.0 is frozen in the limits (design review, N2).
+* The second derivative outline at 60% was built only to global route, where 2 M2 edges stayed over, and its IR was not measured; it was not tried for release 1.1 (design review, D3; `r20_derivative_trial`). Release 1.1's slice still leaves a strip about 10 um wide empty along its east edge above its east banks. Release 1.0's empty bands beside the bank row are taken back (design review, N2).
 * The top has about 7% room below its planned 32,000 cells; a later change at the top states its count first (design review, N3).
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels and the floorplan check. The bench checks run beside the layout steps, and a clean clone of commit e543c09 with an empty home folder passed in 10.7 minutes (`r19_release`).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table). It builds the default outline, the derivative of release 1.1. The bench checks run beside the layout steps, and a clean clone of commit b47468d with an empty home folder passed in 12.9 minutes while the machine also ran the release's hand-off (`r22_release_1_1`).
 
-Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make signoff` (every level to GDS, the sign-off command on each, then the own checks; 66 minutes on 8 threads), and `make release` (what `make signoff` runs, with the sign-off command's release bars, then `make handoff` and `make handoff-faults` on the same build; 109 minutes on 8 threads, `r19_release`).
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make signoff` (every level to GDS, the sign-off command on each, then the own checks), and `make release` (what `make signoff` runs, with the sign-off command's release bars, then `make handoff` and `make handoff-faults` on the same build; 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml` and `signoff/gce_cluster.toml`, with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
