@@ -91,4 +91,4 @@ The IR summary of the hand-off (``build/handoff/ir/summary.rst``) gives 1.398% (
 CI
 --
 
-A clean clone of commit b47468d, which adds the outline checks' fault runs to CI and changes documents only beside them, ran ``.ci/run`` with an empty home folder to ``ci: 9 passed, 0 failed`` in 12.9 minutes (772 s) while it shared the machine with this run's hand-off part. An earlier clean clone of commit 6d98eb4 failed twice while it shared the machine with this run's slice part: the flow's macro fault no longer stopped (its 100 um outline fits the split banks; commit d2063af narrows it to 80.352 um), and the cluster's bench compile was killed when the machine ran out of memory.
+After the release notes, a clean clone of commit df156e1 with an empty home folder ran ``.ci/run`` alone on the machine to ``ci: 9 passed, 0 failed`` in 14.0 minutes (839 s). Before them, a clean clone of commit b47468d, which adds the outline checks' fault runs to CI and changes documents only beside them, ran ``.ci/run`` with an empty home folder to ``ci: 9 passed, 0 failed`` in 12.9 minutes (772 s) while it shared the machine with this run's hand-off part. An earlier clean clone of commit 6d98eb4 failed twice while it shared the machine with this run's slice part: the flow's macro fault no longer stopped (its 100 um outline fits the split banks; commit d2063af narrows it to 80.352 um), and the cluster's bench compile was killed when the machine ran out of memory.

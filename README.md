@@ -44,7 +44,7 @@ The figures below are release 1.1's: the layouts of commit 6e2e739 on the deriva
 
 Release 1.1 is the derivative outline of both levels, with the RTL, the testbench and its test data of release 1.0. It takes back the empty bands beside the slice's bank row (design review N2): two banks stand at each end of the slice's south edge with their pins facing a logic band between the pairs, and the slice shrinks from 149.904 x 160.920 um to 140.832 x 149.580 um, the cluster from 645.624 x 404.190 um to 609.336 x 381.510 um, 10.9% less area at both levels. The outline is stated in `flow/outlines.txt` and in the specification (Derivative outline), the make setting `OUTLINE` picks it (`derivative`, the default; `release-1.0` builds release 1.0's outline with today's flow), and the own utilization and floorplan checks hold the layouts to it.
 
-Its RTL, constraints, flow, checks and sign-off configurations are those of commit 6e2e739, on which the release run ran; the commits after it change the documents, the run records and the CI steps (`ci.mk`), not the flow. The release run is `r22_release_1_1`: `make release` on a fresh clone of 6e2e739 with an empty build folder on 8 threads, 104 minutes.
+Its RTL, constraints, flow, checks and sign-off configurations are those of commit 6e2e739, on which the release run ran; the commits after it change the documents, the run records, the CI steps (`ci.mk`) and the outline of the flow's macro fault case (`flow/slice.mk`), none of which builds a layout. The release run is `r22_release_1_1`: `make release` on a fresh clone of 6e2e739 with an empty build folder on 8 threads, 104 minutes.
 
 * SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
 * SIGNOFF PASS gce_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults.
@@ -132,7 +132,7 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table). It builds the default outline, the derivative of release 1.1. The bench checks run beside the layout steps, and a clean clone of commit b47468d with an empty home folder passed in 12.9 minutes while the machine also ran the release's hand-off (`r22_release_1_1`).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table). It builds the default outline, the derivative of release 1.1. The bench checks run beside the layout steps, and a clean clone of commit df156e1 with an empty home folder passed alone on the machine in 14.0 minutes (`r22_release_1_1`).
 
 Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make signoff` (every level to GDS, the sign-off command on each, then the own checks), and `make release` (what `make signoff` runs, with the sign-off command's release bars, then `make handoff` and `make handoff-faults` on the same build; 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
