@@ -15,7 +15,7 @@ CLUSTER_KIT = $(CLUSTER_SCRIPTS)/common.tcl $(CLUSTER_SCRIPTS)/settings.tcl $(CL
 export CLUSTER_NETLIST CLUSTER_SDC CLUSTER_SLICE_LEF CLUSTER_SLICE_LIB
 
 # Settings that every cluster stage depends on
-CLUSTER_SETTINGS = $(CLUSTER_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(CLUSTER_THREADS) $(OUTLINE)
+CLUSTER_SETTINGS = $(CLUSTER_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(CLUSTER_THREADS) $(OUTLINE) $(SPARES)
 
 # Pin the thread count of every cluster step
 $(CLUSTER_BUILD)/%: THREADS = $(CLUSTER_THREADS)
@@ -60,7 +60,7 @@ $(CLUSTER_BUILD)/4_global.odb: $(CLUSTER_BUILD)/4_global.sig
 	$(call run_stage,cluster_place,$(CLUSTER_SCRIPTS)/place.tcl,$(CLUSTER_BUILD)/3_scan.odb)
 
 # Repair and detailed placement
-$(CLUSTER_BUILD)/5_placed.sig: $(CLUSTER_SCRIPTS)/detail.tcl $(CLUSTER_KIT) $(CLUSTER_BUILD)/4_global.odb FORCE
+$(CLUSTER_BUILD)/5_placed.sig: $(CLUSTER_SCRIPTS)/detail.tcl flow/spares.tcl $(CLUSTER_KIT) $(CLUSTER_BUILD)/4_global.odb FORCE
 	$(call signature,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_BUILD)/5_placed.odb: $(CLUSTER_BUILD)/5_placed.sig

@@ -12,7 +12,7 @@ export SLICE_TOP SLICE_SDC SLICE_NETLIST
 
 # Settings that every slice stage depends on
 SLICE_SYNTH_SETTINGS = $(SLICE_TOP) $(DONT_USE_CELLS) $(SLOW_LIB_FILES) $(SLICE_OUTLINE)
-SLICE_SETTINGS = $(SLICE_SYNTH_SETTINGS) $(OUTLINE)
+SLICE_SETTINGS = $(SLICE_SYNTH_SETTINGS) $(OUTLINE) $(SPARES)
 ifdef SLICE_OUTLINE
 export SLICE_OUTLINE
 endif
@@ -46,14 +46,14 @@ $(SLICE_BUILD)/3_scan.odb: $(SLICE_BUILD)/3_scan.sig
 	$(call run_stage,scan,flow/slice/scan.tcl,$(SLICE_BUILD)/2_power.odb)
 
 # Global placement and scan stitch
-$(SLICE_BUILD)/4_global.sig: flow/slice/global_place.tcl flow/outlines.txt flow/scan_stitch.tcl $(SLICE_KIT) $(SLICE_BUILD)/3_scan.odb FORCE
+$(SLICE_BUILD)/4_global.sig: flow/slice/global_place.tcl flow/outlines.txt flow/scan_stitch.tcl flow/spares.tcl $(SLICE_KIT) $(SLICE_BUILD)/3_scan.odb FORCE
 	$(call signature,$(SLICE_SETTINGS))
 
 $(SLICE_BUILD)/4_global.odb: $(SLICE_BUILD)/4_global.sig
 	$(call run_stage,global_place,flow/slice/global_place.tcl,$(SLICE_BUILD)/3_scan.odb)
 
 # Detailed placement and placed reports
-$(SLICE_BUILD)/5_placed.sig: flow/slice/detail_place.tcl $(SLICE_KIT) $(SLICE_BUILD)/4_global.odb FORCE
+$(SLICE_BUILD)/5_placed.sig: flow/slice/detail_place.tcl flow/spares.tcl $(SLICE_KIT) $(SLICE_BUILD)/4_global.odb FORCE
 	$(call signature,$(SLICE_SETTINGS))
 
 $(SLICE_BUILD)/5_placed.odb: $(SLICE_BUILD)/5_placed.sig
@@ -139,12 +139,20 @@ $(SLICE_BUILD)/8_route.sig: flow/slice/route.tcl flow/route.tcl $(SLICE_ROUTE_KI
 $(SLICE_BUILD)/8_route.odb: $(SLICE_BUILD)/8_route.sig
 	$(call run_stage,route,flow/slice/route.tcl,$(SLICE_BUILD)/7_global_route.odb)
 
+# Setup mending on the routed wires, by threshold swaps that keep every route
+$(SLICE_BUILD)/8_mend.sig: flow/slice/mend.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/8_route.odb FORCE
+	$(call signature,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE_BUILD)/8_mend.odb: export STAGE_SPEF = $(SLICE_BUILD)/8_route.spef
+$(SLICE_BUILD)/8_mend.odb: $(SLICE_BUILD)/8_mend.sig
+	$(call run_stage,mend,flow/slice/mend.tcl,$(SLICE_BUILD)/8_route.odb)
+
 # Fill, final checks, database, DEF and netlist
-$(SLICE_BUILD)/9_final.sig: flow/slice/finish.tcl flow/finish.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/8_route.odb FORCE
+$(SLICE_BUILD)/9_final.sig: flow/slice/finish.tcl flow/finish.tcl $(SLICE_ROUTE_KIT) $(SLICE_BUILD)/8_mend.odb FORCE
 	$(call signature,$(SLICE_ROUTE_SETTINGS))
 
 $(SLICE_BUILD)/9_final.odb: $(SLICE_BUILD)/9_final.sig
-	$(call run_stage,finish,flow/slice/finish.tcl,$(SLICE_BUILD)/8_route.odb)
+	$(call run_stage,finish,flow/slice/finish.tcl,$(SLICE_BUILD)/8_mend.odb)
 
 # GDS, the cells merged in as instances
 $(SLICE_BUILD)/gds.sig: flow/gds.py $(SLICE_BUILD)/9_final.odb FORCE
@@ -214,11 +222,12 @@ $(SLICE_BUILD)/final_small.png: $(SLICE_BUILD)/9_final.odb flow/slice/picture.tc
 	PICTURE_DEF=$(SLICE_BUILD)/9_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/slice/picture.tcl > $(SLICE_BUILD)/logs/picture_small.log 2>&1
 
-.PHONY: cts-slice global-route-slice route-slice final-slice gds-slice views-slice picture-final-slice picture-small-slice
+.PHONY: cts-slice global-route-slice route-slice mend-slice final-slice gds-slice views-slice picture-final-slice picture-small-slice
 picture-small-slice: $(SLICE_BUILD)/final_small.png
 cts-slice: $(SLICE_BUILD)/6_cts.odb
 global-route-slice: $(SLICE_BUILD)/7_global_route.odb
 route-slice: $(SLICE_BUILD)/8_route.odb
+mend-slice: $(SLICE_BUILD)/8_mend.odb
 final-slice: $(SLICE_BUILD)/9_final.odb
 gds-slice: $(SLICE_BUILD)/9_final.gds
 views-slice: $(SLICE_VIEW_NAMES)

@@ -462,8 +462,9 @@ def main():
                 return source(pin_of[(component, input_pin)], depth + 1)
         return ("cell", component)
 
-    flops = [name for name in cells if master(name).startswith("SDFH")]
-    plain = [name for name in cells if re.match(r"^DFF", master(name))]
+    # Spare flip-flops stand outside the chains until an ECO links one
+    flops = [name for name in cells if master(name).startswith("SDFH") and not name.startswith("spare_")]
+    plain = [name for name in cells if re.match(r"^DFF", master(name)) and not name.startswith("spare_")]
     domain = {name: source(pin_of.get((name, "CLK"), ""))[1] if (name, "CLK") in pin_of else None for name in flops}
     chains = []
     problems = []

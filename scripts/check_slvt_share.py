@@ -4,14 +4,18 @@ import re
 
 from layout_files import CheckFailure, is_physical, need, read_def, read_lefs, run, step
 
-CELL = re.compile(r"^\s*([A-Za-z][\w]*_ASAP7_75t_(?:L|SL|R|SRAM))\s+\S+\s*\(", re.M)
+CELL = re.compile(r"^\s*([A-Za-z][\w]*_ASAP7_75t_(?:L|SL|R|SRAM))\s+(\S+)\s*\(", re.M)
+SPARE = re.compile(r"^\\?spare_")
 
 
+# Masters of a netlist's cells, the spares aside
 def count(netlist, macros):
     if netlist.endswith(".def"):
-        masters = [part["master"] for part in read_def(netlist)["components"] if CELL.match(f" {part['master']} x (")]
+        masters = [part["master"] for part in read_def(netlist)["components"]
+                   if CELL.match(f" {part['master']} x (") and not SPARE.match(part["name"])]
     else:
-        masters = CELL.findall(open(need(netlist, "final netlist")).read())
+        masters = [master for master, name in CELL.findall(open(need(netlist, "final netlist")).read())
+                   if not SPARE.match(name)]
     cells = slvt = 0
     for master in masters:
         if is_physical(master, macros):

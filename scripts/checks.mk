@@ -58,10 +58,11 @@ endef
 
 .PHONY: layout-checks layout-faults slvt-share utilization flat-timing skew ir-clock keepout sram-power \
   exchange-latency slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  bumps-fault sram-power-fault exchange-latency-fault
-layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency
+  bumps-fault sram-power-fault exchange-latency-fault spares spares-fault
+layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency \
+  $(if $(filter on,$(SPARES)),spares)
 layout-faults: slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  bumps-fault sram-power-fault exchange-latency-fault
+  bumps-fault sram-power-fault exchange-latency-fault $(if $(filter on,$(SPARES)),spares-fault)
 
 # SLVT share by level
 SLVT_SHARE = python3 scripts/check_slvt_share.py --lef $(CHECK_CELL_LEFS) --copies 8 --limit-pct 28
@@ -108,6 +109,23 @@ utilization-fault:
 	$(call plant_fault,outline-other,test -n "$(OTHER_OUTLINE)")
 	$(call expect_fault,outline-other,$(UTILIZATION) --outline $(OTHER_OUTLINE) \
 	  --slice-start $(CHECK_SLICE_START) --cluster $(CHECK_CLUSTER_DEF),is not the stated)
+
+# Spare cells of both levels against the specification's table
+SPARES_CHECK = python3 scripts/check_spares.py --spec doc/spec.rst --lef $(CHECK_LEFS)
+spares:
+	$(SPARES_CHECK) --level gce_slice --def $(CHECK_SLICE_DEF)
+	$(SPARES_CHECK) --level gce_cluster --def $(CHECK_CLUSTER_DEF)
+
+# Take out one region's groups: the slice's engine band, and the top's random-bit block at the spine's west end
+spares-fault:
+	$(call plant_fault,spares-slice,python3 scripts/doctor_spares.py $(CHECK_SLICE_DEF) \
+	  $(LAYOUT_FAULTS)/slice_band_spares.def --region engines)
+	$(call expect_fault,spares-slice,$(SPARES_CHECK) --level gce_slice \
+	  --def $(LAYOUT_FAULTS)/slice_band_spares.def,the specification states)
+	$(call plant_fault,spares-cluster,python3 scripts/doctor_spares.py $(CHECK_CLUSTER_DEF) \
+	  $(LAYOUT_FAULTS)/cluster_west_spares.def --region random_bits)
+	$(call expect_fault,spares-cluster,$(SPARES_CHECK) --level gce_cluster \
+	  --def $(LAYOUT_FAULTS)/cluster_west_spares.def,the specification states)
 
 # Flat timing, skew and exchange legs
 # The three share one set of timer sessions, which rerun only when a netlist, parasitics or constraint changes.

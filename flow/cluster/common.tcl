@@ -65,14 +65,15 @@ proc save_stage {} {
 }
 
 # Fail on unconstrained endpoints and other gaps in the constraints
-# Input ports that the logic never reads count as unconstrained endpoints to the timer; they are passed over.
+# Input ports that the logic never reads count as unconstrained endpoints to the timer; they are passed over, and so
+# are the spare cells, whose flip-flops and clock gates have their clocks tied low.
 proc check_constraints {} {
   set block [ord::get_db_block]
   with_output_to_variable text { check_setup -verbose }
   set gaps {}
   foreach line [split $text \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name]} continue
+    if {$name eq "" || [string match Warning:* $name] || [string match spare_* $name]} continue
     set term [$block findBTerm $name]
     if {$term ne "NULL" && [$term getIoType] eq "INPUT" &&
         ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} continue

@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Add the spare groups over the spine's rows, those split at the keep-out aside
+source [file join [file dirname [info script]] .. spares.tcl]
+if {$::env(SPARES) eq "on"} {
+  place_spare_groups [ord::get_db_block] {*}[dict get $spare_pitch cluster] 1
+}
 estimate_parasitics -placement
 
 # Buffer ports and repair

@@ -20,21 +20,28 @@ proc report_stage {stage} {
   }
   unset_case_analysis [get_ports scan_en]
 
-  # Count the top's own cells, slices aside
+  # Count the top's own cells, slices aside and spares apart
   set cells 0
   set slvt 0
   set area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      continue
+    }
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  lappend lines [format "%s: %d cells, %.1f um2 without taps, fillers and slices, SLVT %.1f%%" $stage $cells $area \
-    [expr {100.0 * $slvt / $cells}]]
+  lappend lines [format "%s: %d cells, %.1f um2 without taps, fillers, slices and spares, SLVT %.1f%%; spares %d cells, %.1f um2" \
+    $stage $cells $area [expr {100.0 * $slvt / $cells}] $spares $spare_area]
   puts [join $lines \n]
   set file [open $reports/${stage}_summary.rpt w]
   puts $file [join $lines \n]

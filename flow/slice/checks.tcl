@@ -1,9 +1,18 @@
 # Checks shared by the slice stages
 
 # Fail on unconstrained endpoints and other gaps in the constraints
+# The spare cells are passed over, since their flip-flops and clock gates have their clocks tied low.
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
-    error "the constraints leave endpoints unconstrained or clocks missing"
+  with_output_to_variable text { check_setup -verbose }
+  set gaps {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name] || [string match spare_* $name]} continue
+    lappend gaps $name
+  }
+  if {[llength $gaps]} {
+    puts $text
+    error "the constraints leave endpoints unconstrained or clocks missing: [llength $gaps] such as [lrange $gaps 0 4]"
   }
 }
 

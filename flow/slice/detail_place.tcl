@@ -3,6 +3,12 @@ source flow/slice/kit.tcl
 source flow/slice/checks.tcl
 set reports $::env(STAGE_REPORTS)
 
+# Add the spare groups, those in the engine band to the engines' group
+source flow/spares.tcl
+if {$::env(SPARES) eq "on"} {
+  place_spare_groups $block {*}[dict get $spare_pitch slice] 0 [$block findGroup engines]
+}
+
 # Legalize, mend setup and legalize again
 set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_placement
@@ -30,10 +36,11 @@ unset_case_analysis [get_ports scan_en]
 report_design_area > $reports/placed_area.rpt
 report_cell_usage -verbose > $reports/placed_cells.rpt
 
-# Count the Vt mix
+# Count the Vt mix, spares aside
 # The plan allows the super-low Vt on at most 28% of the cells.
 set counts [dict create L 0 SL 0 R 0]
 foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} continue
   if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> vt]} {
     dict incr counts $vt
   }

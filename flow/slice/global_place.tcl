@@ -50,6 +50,20 @@ if {[llength $engine_cells]} {
   set band_height [expr {($band_height / $row_height + 1) * $row_height}]
   set top [expr {[$core yMax] - $port_strip}]
   set left [expr {[$core xMin] + ([$core dx] - $band_width) / 2 / $site_width * $site_width}]
+
+  # Size the band for its spare groups too
+  # The spares that the grid puts in the band join the engines' group, so the band holds both at 60%.
+  set band_spares 0
+  if {$::env(SPARES) eq "on"} {
+    source flow/spares.tcl
+    set spare_points [spare_grid $block {*}[dict get $spare_pitch slice] 0]
+    for {set round 0} {$round < 3} {incr round} {
+      set band_spares [spare_points_inside $spare_points $left [expr {$top - $band_height}] [expr {$left + $band_width}] $top]
+      set band_area [expr {$engine_area + $band_spares * [spare_group_area]}]
+      set band_height [ord::microns_to_dbu [expr {$band_area / 0.6 / [ord::dbu_to_microns $band_width]}]]
+      set band_height [expr {($band_height / $row_height + 1) * $row_height}]
+    }
+  }
   set region [odb::dbRegion_create $block engines]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $left [expr {$top - $band_height}] [expr {$left + $band_width}] $top
@@ -57,8 +71,8 @@ if {[llength $engine_cells]} {
   foreach inst $engine_cells {
     $group addInst $inst
   }
-  puts [format "engine band: %d engines, %d cells, %.1f um2, %.2f x %.2f um" $engines [llength $engine_cells] $engine_area \
-    [ord::dbu_to_microns $band_width] [ord::dbu_to_microns $band_height]]
+  puts [format "engine band: %d engines, %d cells, %.1f um2, %d spare groups, %.2f x %.2f um" $engines \
+    [llength $engine_cells] $engine_area $band_spares [ord::dbu_to_microns $band_width] [ord::dbu_to_microns $band_height]]
 }
 
 # Place for timing and routes
@@ -75,6 +89,13 @@ foreach line [split [read $outline_file] \n] {
 close $outline_file
 if {$density eq ""} {
   error "no placement density for the outline in flow/outlines.txt"
+}
+
+# Leave room for the spare groups, which come in after global placement and take 2% of the cells' area
+# At the outline's own density the groups' neighbours, pushed aside by legalization, left one to two M2 edges over at
+# the first global route, in the engine band and beside the east banks' pin edge.
+if {$::env(SPARES) eq "on"} {
+  set density [expr {$density * 0.98}]
 }
 global_placement -timing_driven -routability_driven -density $density
 
