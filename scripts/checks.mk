@@ -24,7 +24,7 @@ CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/9_final.spef
 CHECK_CLUSTER_SPEF ?= $(CHECK_CLUSTER)/9_final.spef
 CHECK_FLOORPLAN ?= $(CHECK_CLUSTER)/floorplan.txt
 CHECK_SLICE_RUNS ?= $(BUILD)/signoff/gce_slice*
-CHECK_CLUSTER_RUNS ?= $(BUILD)/signoff/gce_cluster*
+CHECK_CLUSTER_RUNS ?= $(BUILD)/signoff/gce_cluster
 CHECK_POWER_TABLE ?= $(firstword $(wildcard $(BUILD)/signoff/gce_slice/power/instances.tsv) \
   $(BUILD)/signoff/gce_slice.timing/power/instances.tsv)
 CHECK_FLAT ?= $(LAYOUT_CHECKS)/flat_timing

@@ -52,12 +52,14 @@ check_placement -verbose
 # The repair adds some 7,000 buffers on the nets that cross the slices. An incremental update of their routes left
 # one gcell a track over even after 100 rounds, where a full route of the same netlist can spread the old nets too.
 # The update's congestion markers stay in the database and would be written again by the full route, so they go.
+# On the base with spares, 100 rounds of that route left two edges of the south ports' widely spaced M7 wires over a
+# slice one track over; 300 rounds clear them.
 global_route -end_incremental -allow_congestion
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
 }
-route_or_stop -congestion_iterations 100
+route_or_stop -congestion_iterations 300
 
 # Report and save
 estimate_parasitics -global_routing
