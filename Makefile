@@ -10,6 +10,8 @@ include tb/unit/Makefile.inc
 include tb/unit/slice.mk
 include tb/unit/cluster.mk
 include tb/bench.mk
+include eco/bench.mk
+include flow/eco.mk
 include ci.mk
 include scripts/checks.mk
 include signoff.mk

@@ -39,7 +39,12 @@ $(HANDOFF_KIT)/%.lib: $(SLOW_LIB_DIR)/%.lib $(HANDOFF_SCRIPTS)/icg_view.py
 $(SLICE_TOP)_HANDOFF_BUILD = $(SLICE_BUILD)
 $(SLICE_TOP)_HANDOFF_MACRO_LEFS = $(MACRO_LEFS)
 $(SLICE_TOP)_HANDOFF_MACRO_LIBS = $(MACRO_LIB_FILES)
-$(CLUSTER_TOP)_HANDOFF_BUILD = $(CLUSTER_BUILD)
+# The cluster goes out with ECO 1, from the ECO's layout and its own sign-off run
+HANDOFF_CLUSTER_BUILD ?= $(ECO_BUILD)
+HANDOFF_CLUSTER_RUN ?= gce_cluster_eco
+$(SLICE_TOP)_HANDOFF_RUN = $(HANDOFF_SIGNOFF)/$(SLICE_TOP)
+$(CLUSTER_TOP)_HANDOFF_RUN = $(HANDOFF_SIGNOFF)/$(HANDOFF_CLUSTER_RUN)
+$(CLUSTER_TOP)_HANDOFF_BUILD = $(HANDOFF_CLUSTER_BUILD)
 $(CLUSTER_TOP)_HANDOFF_MACRO_LEFS = $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef
 $(CLUSTER_TOP)_HANDOFF_MACRO_LIBS = $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_CORNER.lib
 $(CLUSTER_TOP)_HANDOFF_BLOCK = $(SLICE_TOP)
@@ -56,7 +61,7 @@ $(1)_HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
   $(HANDOFF)/$(1)/timing/$(mode)/$(corner)/paths.rpt))
 
 # Check that sign-off judged this very layout
-$(HANDOFF)/$(1)/signoff.txt: $(HANDOFF_SIGNOFF)/$(1)/report.json $$($(1)_HANDOFF_BUILD)/9_final.def \
+$(HANDOFF)/$(1)/signoff.txt: $$($(1)_HANDOFF_RUN)/report.json $$($(1)_HANDOFF_BUILD)/9_final.def \
   $(HANDOFF_SCRIPTS)/signoff_run.py
 	@mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPTS)/signoff_run.py --report $$< --build $(BUILD) --verdicts $(HANDOFF_VERDICTS) -o $$@
@@ -93,7 +98,7 @@ endef
 # $(1) top, $(2) corner
 define handoff_parasitics
 $(HANDOFF)/$(1)/$(1)_$(call lower,$(2)).spef: $(HANDOFF)/$(1)/signoff.txt
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef $$@
+	cp $$($(1)_HANDOFF_RUN)/parasitics/$(2).spef $$@
 endef
 
 # Constraints and timing reports of one mode and corner
@@ -146,7 +151,7 @@ handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_TIMING))
 handoff-readback: handoff-timing
 	python3 $(HANDOFF_SCRIPTS)/readback.py --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --out $(HANDOFF) \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/timing $(HANDOFF_SIGNOFF)/$(level))
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/timing $($(level)_HANDOFF_RUN))
 
 # IR maps and reports at the workload, the clock cells over both levels, and power by group
 # The clock-cell check is the project's own, with its limits from scripts/checks.mk.
@@ -154,20 +159,26 @@ $(HANDOFF)/ir/summary.rst: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)
   $(HANDOFF)/$(CLUSTER_TOP)/pins.txt $(HANDOFF_SCRIPTS)/summary.py scripts/check_ir_clock.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@for level in $(HANDOFF_LEVELS); do for net in VDD VSS; do \
-	  cp $(HANDOFF_SIGNOFF)/$$level/ir/$$net.log $(@D)/$${level}_$$net.log || exit 1; done; done
+	  cp $(HANDOFF_SIGNOFF)/$$( [ $$level = $(CLUSTER_TOP) ] && echo $(HANDOFF_CLUSTER_RUN) || echo $$level )/ir/$$net.log \
+	    $(@D)/$${level}_$$net.log || exit 1; done; done
 	@echo "handoff: IR at the clock cells over both levels"
-	@$(IR_CLOCK) --slice-runs $(HANDOFF_SIGNOFF)/$(SLICE_TOP) --cluster-runs $(HANDOFF_SIGNOFF)/$(CLUSTER_TOP) \
-	  --slice-def $(SLICE_BUILD)/9_final.def --cluster-def $(CLUSTER_BUILD)/9_final.def --maps $(@D) \
+	@$(IR_CLOCK) --slice-runs $($(SLICE_TOP)_HANDOFF_RUN) --cluster-runs $($(CLUSTER_TOP)_HANDOFF_RUN) \
+	  --slice-def $(SLICE_BUILD)/9_final.def --cluster-def $(HANDOFF_CLUSTER_BUILD)/9_final.def --maps $(@D) \
 	  > $(@D)/ir_clock.log 2>&1; status=$$?; cat $(@D)/ir_clock.log; exit $$status
 	python3 $(HANDOFF_SCRIPTS)/summary.py --ir-clock $(@D)/ir_clock.log --maps $(@D) \
-	  --level $(SLICE_TOP) slice $(HANDOFF_SIGNOFF)/$(SLICE_TOP) --level $(CLUSTER_TOP) cluster \
-	  $(HANDOFF_SIGNOFF)/$(CLUSTER_TOP) --pins $(HANDOFF)/$(CLUSTER_TOP)/pins.txt -o $@
+	  --level $(SLICE_TOP) slice $($(SLICE_TOP)_HANDOFF_RUN) --level $(CLUSTER_TOP) cluster \
+	  $($(CLUSTER_TOP)_HANDOFF_RUN) --pins $(HANDOFF)/$(CLUSTER_TOP)/pins.txt -o $@
 
 handoff-ir: $(HANDOFF)/ir/summary.rst
 
+# Spare cells of each level by type and place, for later ECOs
+$(HANDOFF)/%/spares.txt: $(HANDOFF_SCRIPTS)/spare_list.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_SCRIPTS)/spare_list.py --def $($*_HANDOFF_BUILD)/9_final.def --top $* -o $@
+
 # Everything that goes to chip integration
-handoff: gds-slice views-slice gds-cluster views-cluster
-	@$(MAKE) --no-print-directory handoff-views
+handoff: gds-slice views-slice gds-eco views-eco
+	@$(MAKE) --no-print-directory handoff-views $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/spares.txt)
 	@$(MAKE) --no-print-directory handoff-ir
 	@$(MAKE) --no-print-directory handoff-readback
 	@echo "handoff: views, constraints, timing, IR and read-back of $(HANDOFF_LEVELS) in $(HANDOFF)"
@@ -219,8 +230,8 @@ handoff-faults: $(HANDOFF_FAULT_SDC) $(HANDOFF)/$(SLICE_TOP)/timing/func/SS/path
 # Leave the VSS clock-cell line out of the IR log
 	grep -v '^VSS: worst slice clock cell' $(HANDOFF)/ir/ir_clock.log > $(HANDOFF_FAULTS)/ir_clock.log
 	$(call handoff_fault,summary,python3 $(HANDOFF_SCRIPTS)/summary.py --ir-clock $(HANDOFF_FAULTS)/ir_clock.log \
-	  --maps $(HANDOFF)/ir --level $(SLICE_TOP) slice $(HANDOFF_SIGNOFF)/$(SLICE_TOP) --level $(CLUSTER_TOP) cluster \
-	  $(HANDOFF_SIGNOFF)/$(CLUSTER_TOP) -o $(HANDOFF_FAULTS)/summary.rst,VSS clock cells)
+	  --maps $(HANDOFF)/ir --level $(SLICE_TOP) slice $($(SLICE_TOP)_HANDOFF_RUN) --level $(CLUSTER_TOP) cluster \
+	  $($(CLUSTER_TOP)_HANDOFF_RUN) -o $(HANDOFF_FAULTS)/summary.rst,VSS clock cells)
 # Give the clock-gate view a library without clock gates
 	$(call handoff_fault,icg-view,python3 $(HANDOFF_SCRIPTS)/icg_view.py \
 	  $(filter %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIB_FILES)) $(HANDOFF_FAULTS)/invbuf.lib,clock-gate arc)
