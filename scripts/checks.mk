@@ -116,16 +116,16 @@ spares:
 	$(SPARES_CHECK) --level gce_slice --def $(CHECK_SLICE_DEF)
 	$(SPARES_CHECK) --level gce_cluster --def $(CHECK_CLUSTER_DEF)
 
-# Take out one region's groups: the slice's engine band, and the top's random-bit block at the spine's west end
+# Take out one region's groups: the slice's engine band, and the top's AHB-Lite block at the middle of the spine
 spares-fault:
 	$(call plant_fault,spares-slice,python3 scripts/doctor_spares.py $(CHECK_SLICE_DEF) \
 	  $(LAYOUT_FAULTS)/slice_band_spares.def --region engines)
 	$(call expect_fault,spares-slice,$(SPARES_CHECK) --level gce_slice \
 	  --def $(LAYOUT_FAULTS)/slice_band_spares.def,the specification states)
 	$(call plant_fault,spares-cluster,python3 scripts/doctor_spares.py $(CHECK_CLUSTER_DEF) \
-	  $(LAYOUT_FAULTS)/cluster_west_spares.def --region random_bits)
+	  $(LAYOUT_FAULTS)/cluster_middle_spares.def --box 240 150 370 230)
 	$(call expect_fault,spares-cluster,$(SPARES_CHECK) --level gce_cluster \
-	  --def $(LAYOUT_FAULTS)/cluster_west_spares.def,the specification states)
+	  --def $(LAYOUT_FAULTS)/cluster_middle_spares.def,the specification states)
 
 # Flat timing, skew and exchange legs
 # The three share one set of timer sessions, which rerun only when a netlist, parasitics or constraint changes.

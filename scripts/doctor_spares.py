@@ -8,13 +8,18 @@ def main():
     parser = argparse.ArgumentParser(description="Remove the spare cells that stand in one DEF region")
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--region", required=True, help="a region of the DEF's REGIONS section")
+    parser.add_argument("--region", help="a region of the DEF's REGIONS section")
+    parser.add_argument("--box", nargs=4, type=float, help="or a box in um: x1 y1 x2 y2")
     options = parser.parse_args()
 
     text = open(options.source).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
     boxes = []
-    if regions:
+    if options.box:
+        boxes = [tuple(round(value * units) for value in options.box)]
+        options.region = "the box " + " ".join(f"{value:g}" for value in options.box)
+    elif regions and options.region:
         for statement in regions.group(1).split(";"):
             words = statement.split()
             if len(words) > 1 and words[0] == "-" and words[1] == options.region:
