@@ -46,14 +46,16 @@ ci-units:
 	$(MAKE) unit-hash
 	$(MAKE) unit-slice
 
-# The sign-off command's lock, design, bench, mutants and coverage checks at each level
-# The two levels run side by side, which peaked at 30 GB of memory together. Each level's lines carry its name, and
-# the step fails unless both runs leave an exit status of 0.
+# The sign-off command's lock, design, bench, mutants and coverage checks at each level, then on the cluster with
+# ECO 1, whose configuration takes the patched copy of the RTL and bench
+# The two levels run side by side, which peaked at 30 GB of memory together; the ECO's run follows alone. Each run's
+# lines carry its name, and the step fails unless every run leaves an exit status of 0.
 CI_BENCH_CHECKS = lock,design,bench,mutants,coverage
 CI_BENCH_LEVELS = cluster slice
 
 ci-bench: sram-view
 	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory eco-source
 	@for level in $(CI_BENCH_LEVELS); do \
 	  rm -f $(CI_OUT)/ci_$${level}_bench.status; \
 	  vars=$$( [ $$level = cluster ] && echo "-D outline=$(OUTLINE)" ); \
@@ -68,6 +70,11 @@ ci-bench: sram-view
 	  echo "ci-bench: $$level exit status $${result:-missing}"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
+	echo "signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench"; \
+	( signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench \
+	  2>&1; echo $$? > $(CI_OUT)/ci_eco_bench.status ) | sed -u "s/^/eco: /"; \
+	result=$$(cat $(CI_OUT)/ci_eco_bench.status 2>/dev/null); \
+	echo "ci-bench: eco exit status $$result"; [ "$$result" = 0 ] || status=1; \
 	exit $$status
 
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view

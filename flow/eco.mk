@@ -2,7 +2,7 @@
 
 ECO_BUILD ?= $(BUILD)/gce_cluster_eco
 ECO_SCRIPTS = flow/eco
-ECO_ROUTE_LAYERS ?= M2-M4
+ECO_ROUTE_LAYERS ?= M2-M6
 ECO_NETLIST = $(ECO_BUILD)/synth/synth.v
 
 # Synthesis of the patched RTL, the netlist that the ECO's equivalence check takes
@@ -17,12 +17,12 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/synth.sig
 
 # Plan: the spares and the inputs to rewire, simulated against the change order
 $(ECO_BUILD)/offset.sig: $(ECO_SCRIPTS)/plan_offset.py $(CLUSTER_BUILD)/9_final.odb FORCE
-	$(call signature,$(SLOW_LIB_FILES) $(CELL_LEFS))
+	$(call signature,$(SLOW_LIB_FILES) $(CELL_LEFS) $(ECO_ROUTE_LAYERS))
 
 $(ECO_BUILD)/offset.plan: $(ECO_BUILD)/offset.sig
 	python3 $(ECO_SCRIPTS)/plan_offset.py --netlist $(CLUSTER_BUILD)/9_final.v --def $(CLUSTER_BUILD)/9_final.def \
 	  --liberty $(filter %LVT_SS_nldm_211120.lib.gz %LVT_SS_nldm_220122.lib.gz %LVT_SS_nldm_220123.lib,$(SLOW_LIB_FILES)) \
-	  --lef $(CELL_LEFS) --plan $@ > $(ECO_BUILD)/plan.log 2>&1 || { tail -5 $(ECO_BUILD)/plan.log; rm -f $@; exit 1; }
+	  --lef $(CELL_LEFS) --top-layer $(lastword $(subst -, ,$(ECO_ROUTE_LAYERS))) --plan $@ > $(ECO_BUILD)/plan.log 2>&1 || { tail -5 $(ECO_BUILD)/plan.log; rm -f $@; exit 1; }
 	@grep '^plan-offset:' $(ECO_BUILD)/plan.log
 
 # Netlist edit on the routed base: spares rewired, no cell added, removed, moved or resized

@@ -15,12 +15,12 @@ synth = "build/gce_cluster_eco/synth/synth.v"
 def = "build/gce_cluster_eco/9_final.def"
 gds = "build/gce_cluster_eco/9_final.gds"
 
-# The routed base: cells, fill, ports, pins, outline and clock tree stay; M5 to M9 and their vias stay as they were
+# The routed base: cells, fill, ports, pins, outline and clock tree stay; M7 to M9 and their vias stay as they were
 [frozen]
 start = "build/gce_cluster/9_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9"]
-reason = "ECO 1 rewires spare cells on the routed base, on M1 to M4 and their vias alone"
+layers = ["M7", "M8", "M9"]
+reason = "ECO 1 rewires spare cells on the routed base, on M1 to M6 and their vias alone, since two nets that it reroutes already reach M6"
 
 # No cell added, removed, moved or resized
 [[goal]]

@@ -186,6 +186,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for the spares' places")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="the cell views, for the spares' neighbours")
+    parser.add_argument("--top-layer", default="M4", help="the highest metal that the ECO's routes may change")
     parser.add_argument("--plan", required=True)
     options = parser.parse_args()
 
@@ -340,6 +341,26 @@ def main():
         after = min((start - right for start, end in rows.get(y, []) if start >= right), default=10 ** 6)
         return min(left, after)
 
+    # Highest metal of a net's present wiring
+    # Every net whose pins change is routed again on the ECO's layers, so a net that already reaches above them would
+    # lose those wires and vias, and the masks above would change too.
+    nets_section = text[text.index("\nNETS "):]
+    top_level = int(options.top_layer.lstrip("M"))
+
+    def highest_metal(net):
+        escaped = re.escape(net.replace("[", "\\[").replace("]", "\\]"))
+        match = re.search(rf"\n\s*- {escaped} (.*?);\n", nets_section, re.S)
+        if not match:
+            return 0
+        metals = [int(level) for level in re.findall(r"(?:ROUTED|NEW)\s+M(\d)", match.group(1))]
+        metals += [max(int(a), int(b)) for a, b in re.findall(r"\bVIA(\d)(\d)", match.group(1))]
+        return max(metals, default=0)
+
+    lost = sorted({net for name, pin, net, kind in rewires})
+    high = [net for net in lost if highest_metal(net) > top_level]
+    if high:
+        fail(f"nets that lose a pin reach above {options.top_layer}: {', '.join(high)}")
+
     missing = [name for name, pin, net, kind in rewires if name not in places]
     if missing:
         fail(f"the DEF places no {missing[0]}")
@@ -385,9 +406,13 @@ def main():
             names = {"reset": f"eco1_reset{number}", "running": f"eco1_running{number}"}
             spare_place = groups_place[nearest]
 
-            # Take the copies of the reset's inverse and of address bit 4 whose drivers stand nearest to the spares
+            # Take the copies of the reset's inverse and of address bit 4 whose drivers stand nearest to the spares,
+            # among those whose wiring stays on the ECO's layers
             def nearest_copy(copies):
-                placed = [net for net in copies if design.drivers.get(net) and design.drivers[net][0] in places]
+                placed = [net for net in copies if design.drivers.get(net) and design.drivers[net][0] in places
+                          and highest_metal(net) <= top_level]
+                if not placed:
+                    fail(f"every copy of {copies[0]} reaches above {options.top_layer}")
                 return min(placed, key=lambda net: abs(places[design.drivers[net][0]][0] - spare_place[0]) +
                            abs(places[design.drivers[net][0]][1] - spare_place[1]))
             wiring = [("nand2", names["reset"], {"A": nearest_copy(running_nets), "B": nearest_copy(address_copies)})]
