@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. Rows R1 to 3.9 give the state at two engines, and rows L1 to D3 the state at one engine, the design as built (release 1.1 from D1 on).
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. A review of the plan for release 1.2, the spare cells in the base of both levels and ECO 1, by reading alone against the requirements, the released RTL of the AHB-Lite block, the floorplan, placement and check scripts, the release 1.1 record and the sign-off command's notes, with no flow run, added E1 to E5, all serious, and three minor points, the rows E6 to E8. Rows R1 to 3.9 give the state at two engines, and rows L1 to E8 the state at one engine, the design as built (release 1.1 from D1 on, release 1.2 from E1 on).
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,51 @@ The plan was reviewed against the requirements before design work, by reading al
      - Measure each outline's IR from its first layout at both levels with the workload's activity and the clock-cell sum; try the 60% outline only after a planned grid change, judged from that IR run of both levels.
      - IR runs of the derivative's first layouts (the sign-off command's power check stops on a placed layout, so the first routed one, built from the first placement unchanged) and ``make ir-clock``
      - passed at 54.9%: 1.304% on VDD and 1.226% on VSS at the clock cells (``r21_derivative_signoff``), since the bump array moved with the keep-out and the cluster's part fell from 6.24 to 5.52 mV; no grid change was needed. Open at 60%: built to global route only (2 M2 edges over), IR not measured, not tried for release 1.1
+   * - E1
+     - The plan listed under ``[frozen] layers`` the layers that the ECO changes. The command compares every listed layer's wires, vias and fill with the start database, so the ECO's new wires fail the frozen check on every run, while the layers meant to stay are never compared.
+     - serious
+     - ``layers`` lists the metal layers that the ECO leaves alone (M7 to M9). The changed nets are routed on M2 to M6 in a scratch session in which every other net is held as special wiring, and their wiring is spliced into the patched DEF, since the router moves neighbours and clock trunks that are marked fixed; the splice fails unless every other line of the DEF is byte-identical.
+     - ``gce_cluster_eco``'s frozen check with every untouched layer listed; the run record names the changed layers and nets
+     - see ``r24_eco1``: the splice kept every other line byte-identical, and the changed nets use M1 to M6 and V1 to V5, since two of the nets that lose or gain a pin already reached M6; routed on M2 to M4 alone, those nets lost their M5 to M7 wiring and the frozen check failed on M5, M6 and M7
+   * - E2
+     - About 100 spare scan flip-flops a level stand outside the chains: the floorplan check counts every scan flip-flop of the top and fails on one off a chain, and the constraint check reports a clock pin tied low as an unclocked register, which stops the tree stage of both levels.
+     - serious
+     - Every spare carries the prefix ``spare_``; the chain rule, the flow's constraint checks, the SLVT share and the cell counts leave it out, and ``scripts/check_spares.py`` counts those cells.
+     - CI's floorplan check and both levels' tree stages with the spares in; ``make spares``
+     - passed: both tree stages and the floorplan check passed with the spares in, and the spare counts match the specification (``r23_spare_base``). The sign-off command's constraint check still counts the 86 and 90 spare flip-flops as registers with no clock and has no listing for them, so that item stands open in ``signoff/pending`` as a fault of the command
+   * - E3
+     - No ECO could use a spare flip-flop or clock gate as planned: ``[frozen]`` keeps the clock tree with no exception, and such a flip-flop would be off every chain. Flip-flops and clock gates were nearly half the spare area, and with only a tie-low cell a NAND or XOR cannot serve as an inverter.
+     - serious
+     - One flip-flop and one clock gate a group against ten gates; an ECO that uses one lists it under the clock tree's exceptions with its reason and states any relinked chain. Each group has a tie-high beside the tie-low. Spare flip-flops stay free of dont_touch.
+     - the specification's group and count by type; the base's tree stage with the spares in
+     - passed: 1.662 um2 a group, of which the flip-flop and clock gate take 0.627 um2; the tree stages passed; ECO 1 uses gates alone
+   * - E4
+     - The top has no rows in its channels, so a group planned in a channel between two slices has no row, and legalization stops or moves it up to 75 um into the spine.
+     - serious
+     - The top's grid covers the spine's rows only, the AHB-Lite block included, and skips the rows split at the keep-out and the pin edges and the rows within half a pitch of them.
+     - ``make spares``: the largest distance over the top's logic cells, within the stated figure
+     - passed: 90 groups in three rows, the largest distance 46.5 um against the stated 47.0 um (``r23_spare_base``); the fault run without the groups of the spine's middle, the AHB-Lite block's, fails
+   * - E5
+     - The slice's engine band is an exclusive region, so spares placed there without joining its group are moved out at legalization, and an engine cell on the band's centre line is then about 14.6 um from the nearest group.
+     - serious
+     - The band's spares join the engines' group, and the band is sized for both at 60%.
+     - ``make spares``: the largest distance over the slice's cells, the engine cells among them; the band's size at placement
+     - passed: 16 groups in the band, which grows from 89.96 x 29.16 to 89.96 x 29.70 um; the largest distance in the slice is 17.9 um, at the west edge and not in the band (``r23_spare_base``); the fault run without the band's groups fails
+   * - E6
+     - The offset can still be shifted out through scan: its registers, the handshake's holding register, the core's configuration register and the slices' copies are all on chains.
+     - minor
+     - The integration notes say that the chip must keep scan locked in the field.
+     - the integration notes
+     - done
+   * - E7
+     - ``gce_cluster_eco.toml`` cannot include ``gce_cluster.toml``, since an included file cannot be overridden.
+     - minor
+     - It includes the locked limits and the bump feed points, and restates the rest of the cluster's configuration.
+     - ``signoff validate`` and the ECO's whole run, with IR fed at the bumps
+     - see ``r24_eco1``
+   * - E8
+     - The locked tests that read an offset register back (``registers``, ``fab_reset``, ``both_resets``) fail on the ECO's design.
+     - minor
+     - The bench patch observes the offset through the garbled records instead, and every bench check of the ECO (bench, gate simulation, coverage, mutants, the four-state reset run) runs the patched copy. A new test, ``offset_hidden``, reads every offset register after writes, in the cycle behind a write and after each reset alone and both together.
+     - ``make eco-bench``, ``make eco-bench-base`` (the new test must fail on the base's RTL), ``gce_cluster_eco``'s function checks
+     - see ``r24_eco1``

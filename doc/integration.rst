@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page are release 1.1's: the layouts of commit 6e2e739 on the derivative outline, their sign-off runs (run ``r21_derivative_signoff``) and the release run, which rebuilt the same layouts and made the hand-off on them (run ``r22_release_1_1``). Release 1.0's figures, on its larger outline, are in runs ``r16_signoff``, ``r18_handoff`` and ``r19_release`` at commit 5e85e21.
+The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page are release 1.1's: the layouts of commit 6e2e739 on the derivative outline, their sign-off runs (run ``r21_derivative_signoff``) and the release run, which rebuilt the same layouts and made the hand-off on them (run ``r22_release_1_1``). Release 1.0's figures, on its larger outline, are in runs ``r16_signoff``, ``r18_handoff`` and ``r19_release`` at commit 5e85e21. Release 1.2 keeps release 1.1's outline, floorplan, pins, bumps and grid, adds spare cells to both levels and carries ECO 1, which makes the offset registers write-only (:doc:`interface`); its figures are in runs ``r23_spare_base`` and ``r24_eco1``, and the section Spare cells and ECO 1 below says what changes for you.
 
 Views
 -----
@@ -220,7 +220,7 @@ Both resets are active low and asynchronous at the pins. Both clocks must run wh
 Test
 ----
 
-Every flip-flop is a scan flip-flop, and the cluster brings out 54 chains on ``scan_in`` and ``scan_out``. In shift mode ``scan_en`` is 1, both clock ports carry the 10 ns shift clock, and every port has 3,000 ps outside. The crossings keep their functional bound of one core period in shift mode.
+Every flip-flop is a scan flip-flop, and the cluster brings out 54 chains on ``scan_in`` and ``scan_out``. The spare flip-flops of release 1.2 stand outside the chains, with their clocks held low. In shift mode ``scan_en`` is 1, both clock ports carry the 10 ns shift clock, and every port has 3,000 ps outside. The crossings keep their functional bound of one core period in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,9 @@ Every flip-flop is a scan flip-flop, and the cluster brings out 54 chains on ``s
      - 1,332 each
      - as shifted in
 
-The chains are stitched by location, in a serpentine over bands of the core, and none ends on a synchronizer's first stage. The order of each chain is in the routed netlist, from the ``scan_in`` port through the ``SI`` pins. ASAP7's scan flip-flop has only an inverted output, and each link joins one flip-flop's ``QN`` to the next one's ``SI``, so every stage inverts. The flip-flop at position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted into it inverted k - 1 times, and a chain of odd length returns its pattern inverted.
+The chains are stitched by location, in a serpentine over bands of the core, and none ends on a synchronizer's first stage.
+
+Scan can still shift the global offset out, although ECO 1 keeps the fabric from reading it back: the offset registers, the clock-domain handshake's holding register, the core's configuration register and every slice's copy of the offset lie on chains. The chip must therefore keep scan locked in the field, with ``scan_en`` held low and the chains out of reach of any software or outside pin. The order of each chain is in the routed netlist, from the ``scan_in`` port through the ``SI`` pins. ASAP7's scan flip-flop has only an inverted output, and each link joins one flip-flop's ``QN`` to the next one's ``SI``, so every stage inverts. The flip-flop at position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted into it inverted k - 1 times, and a chain of odd length returns its pattern inverted.
 
 Tester channels
 ~~~~~~~~~~~~~~~
@@ -325,6 +327,13 @@ Estimates
 ---------
 
 The label banks have a typical Liberty view only, and it stands in at SS and FF with a 10% derate. The slack of every path into or out of a label bank at SS and FF is therefore an estimate, and so are the slice's timing views at those corners where they rest on such paths. The slice's ports are registered on both sides, so no port path passes a bank. Power and IR count each bank at exactly 3 mW, read every cycle, rather than from a model, so the power figures and the IR drops are estimates in the same way.
+
+Spare cells and ECO 1
+---------------------
+
+From release 1.2 both levels carry spare groups in their base layers, so that a later change can be made on metal and via layers alone: 86 groups a slice and 90 at the top, each with two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, held by a tie-high and a tie-low cell. Their names start with ``spare_``, and the hand-off lists every spare cell of each level by type and place (``spares.txt``). The spares' outputs are open and their inputs tied, so they have no timing paths; the spare flip-flops and clock gates have their clocks held low and stand outside the scan chains. Your own timing checks may list the spare flip-flops as registers without a clock.
+
+The cluster is handed off with ECO 1, built on the base's routed layout with no cell added, removed, moved or resized: five spares in two groups of the spine were rewired on M1 to M6 and their vias, and M7 to M9 are the base's. The offset registers now read as zero. Scan can still shift the offset out, as the section Test says, so keep scan locked in the field.
 
 Known limits
 ------------

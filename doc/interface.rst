@@ -276,24 +276,24 @@ The registers sit on ``fab_clk``. Transfers take no wait state, and ``ahb_hready
      - Description
    * - 0x00
      - ``OFFSET_0``
-     - read/write
+     - write only
      - 0x00000001
-     - Global offset bits 31:0. Bit 0 always reads 1 and ignores writes.
+     - Global offset bits 31:0. Bit 0 is always 1 and ignores writes. Reads return 0.
    * - 0x04
      - ``OFFSET_1``
-     - read/write
+     - write only
      - 0
-     - Global offset bits 63:32
+     - Global offset bits 63:32. Reads return 0.
    * - 0x08
      - ``OFFSET_2``
-     - read/write
+     - write only
      - 0
-     - Global offset bits 95:64
+     - Global offset bits 95:64. Reads return 0.
    * - 0x0C
      - ``OFFSET_3``
-     - read/write
+     - write only
      - 0
-     - Global offset bits 127:96
+     - Global offset bits 127:96. Reads return 0.
    * - 0x10
      - ``TWEAK_0``
      - read/write
@@ -341,6 +341,8 @@ The registers sit on ``fab_clk``. Transfers take no wait state, and ``ahb_hready
      -
 
 The core-domain bits of ``STATUS`` pass through two-stage synchronizers, so a read shows the core's state of a few cycles before.
+
+The offset is the garbler's secret, so from release 1.2 on (ECO 1) the four offset registers are write-only. A read of ``OFFSET_0`` to ``OFFSET_3`` completes with an OKAY response and returns 0 in every bit, bit 0 of ``OFFSET_0`` included, and so does a read in the cycle behind a write to the same register. Writes, the offset that the slices use, ``cfg_pending`` and the error responses are as before, and the reset value still reaches the slices as the offset 1. To check a written offset, garble a gate and compare its record. In releases 1.0 and 1.1 the offset registers read back their values (bit 0 of ``OFFSET_0`` as 1), and a read in the cycle behind a write returns the written value.
 
 Configuration
 -------------

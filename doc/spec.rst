@@ -300,7 +300,7 @@ The plan estimated about 27,000 cells a slice and 16,000 at the top, about 232,0
      - 34,832
      - 7,992
 
-The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate. On release 1.1's derivative outline a slice holds 42,847 cells besides its taps and the top 52,247, so the cluster holds 395,023 (run ``r21_derivative_signoff``).
+The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate. On release 1.1's derivative outline a slice holds 42,847 cells besides its taps and the top 52,247, so the cluster holds 395,023 (run ``r21_derivative_signoff``). Release 1.2's base holds 44,590 cells a slice and 52,685 at the top besides their taps and their spares, so the cluster holds 409,405, and the spares add 1,204 a slice and 1,260 at the top, 10,892 in all (run ``r23_spare_base``).
 
 Clocks and modes
 ----------------
@@ -430,6 +430,81 @@ The derivative is 10.9% smaller than release 1.0 at both levels. Its floorplan:
 * Bumps. 84 bumps at a 50 um pitch, 42 of VDD and 42 of VSS in a checkerboard centred on the keep-out, none above it: 12 columns with centre lines from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. ``signoff/gce_cluster.derivative.bumps.toml`` lists their feed points. The strips along the north and east edges are 47.8 and 31.2 um wide (59 and 52 um at release 1.0), and the north-east corner is 57 um from the nearest bump and 92 um from the nearest VDD bump (122 um at release 1.0).
 
 * IR. The grid is release 1.0's, unchanged. On the workload (run ``r21_derivative_signoff``) the slice drops 0.523% on VDD and 0.519% on VSS (share 0.6%), the cluster 0.876% and 0.718% (share 1.2%), and the worst clock cell 1.304% on VDD and 1.226% on VSS over both levels (limit 1.6%; 1.356% and 1.218% at release 1.0). The plan's estimate of about 1.53%, scaled from release 1.0 by current density, did not come true because the bump array moved with the keep-out: the cluster's worst drop at a slice fell from 6.24 to 5.52 mV, its north-east corner now being 92 um from the nearest VDD bump in place of 122 um. No grid change was needed, so none was made. At 1.25 times the power the static drops scale by 1.25: 1.63% and 1.53% at the clock cells (limit 2%), 1.75% and 1.55% over both levels (limit 3%).
+
+Spare cells
+-----------
+
+From release 1.2 on, both levels carry spare cells in their base layers, so that a later change can be made on the metal and via layers alone. They are not in the RTL, which stays as frozen at a6624fd. A flow step places them after global placement and ahead of the clock tree, so the trees, routes and timing of the base are closed with them in place. The make setting ``SPARES`` turns the step on, and it is on by default from release 1.2.
+
+A group holds, side by side in one row, two NAND2x1, two NOR2x1, two INVx2, an AOI21x1, an OAI21x1, an XOR2x1, a BUFx2, a TIEHIx1 and a TIELOx1, a scan flip-flop SDFHx1 and a clock gate ICGx1, all low Vt, 14 cells and 1.662 um2 in 6.16 um of row. The tie cells hold every input: the NAND, AOI and XOR inputs high, the NOR, OAI, inverter and buffer inputs low, so that a NAND can serve as an inverter with one input rewired and a NOR likewise. The flip-flop's and the clock gate's clock pins are held low, off every tree, and their other inputs low. Outputs are open. Gates and ties are dont_touch against the repairs; the flip-flop and the clock gate are not, since the tree builder stops on a dont_touch register. Every spare's name starts with ``spare_`` and its group's number (``spare_g007_nand20``), and the constraint checks of the flow, the chain rule, the SLVT share and every cell count of this document leave that prefix out. An ECO that clocks a spare flip-flop or clock gate hangs it on a leaf of its domain's tree, lists it under the frozen clock tree's exceptions with its reason, and states any chain that it relinks.
+
+The groups sit on a grid over each level's rows, half a pitch in from the core's lower left corner. A row segment that no grid column crosses, such as a bank's pin channel, takes one group at its middle on each grid row.
+
+* Slice. The grid pitch is 12.96 x 12.96 um over the band between the bank pairs, the region above the banks and the banks' pin channels. The engine band is an exclusive region, so its 16 groups join the engines' group, and the band is sized for both at 60%: 89.96 x 29.70 um (29.16 um without spares). Global placement runs at 0.98 times the outline's density (0.539), which leaves the groups their 2% of room.
+* Top. The grid pitch is 20.304 x 10.8 um over the spine's rows, the AHB-Lite block at the middle of its south side included: three rows of 30 groups at y = 167.4, 178.2 and 189.0 um. The rows split at the keep-out (y = 198.45 to 218.70 um) and at the pin edges hold no group, nor do the rows within half a pitch of them, where the top's global route is tightest (116% of what the detailed router can fill, just north of the keep-out). The top has no rows in its channels.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - NAND2x1
+     - NOR2x1
+     - INVx2
+     - AOI21x1
+     - OAI21x1
+     - XOR2x1
+     - BUFx2
+     - TIEHIx1
+     - TIELOx1
+     - SDFHx1
+     - ICGx1
+     - Largest distance (um)
+   * - gce_slice
+     - 86
+     - 172
+     - 172
+     - 172
+     - 86
+     - 86
+     - 86
+     - 86
+     - 86
+     - 86
+     - 86
+     - 86
+     - 18.0
+   * - gce_cluster
+     - 90
+     - 180
+     - 180
+     - 180
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 90
+     - 47.0
+
+The spares take 142.9 um2 in the slice, 2.1% of its 6,738.5 um2 of other cells, and 149.6 um2 at the top, 2.0% of 7,423.5 um2. The largest distance is the Manhattan distance from a logic cell's centre to the centre of its nearest group, over every cell but taps, fillers, macros and spares, measured on the final layout (run ``r23_spare_base``): 17.9 um in the slice (a wire-table flip-flop at the west edge above the west banks) and 46.5 um at the top (a flip-flop beside the spine's north pin edge, above the keep-out's rows). The own script ``scripts/check_spares.py`` (``make spares``) reads each level's final DEF and fails when a group count, a count by type or the largest distance is off this table; it fails on the slice with the engine band's groups removed and on the top with the groups of its middle, the AHB-Lite block's, removed (``make spares-fault``).
+
+The top synthesizes to 29,813 cells of its own before the spares go in (29,764 at release 1.0), against 32,000 planned, and the spares add 1,260 placed cells, which stand apart from that count. Counted together they would be 31,073, so the top's room below its planned count (design review, N3) is 2.9% with the spares and 6.8% without.
+
+After detailed routing the slice's mend stage swaps low-Vt cells on functional paths under 10 ps at the slow corner for their super-low-Vt twins, which have the same outline and pins, so every route stands. On the base with spares it swapped 7 cells and took the worst functional path from -5.9 ps to +11.4 ps.
+
+ECO 1: write-only offset
+------------------------
+
+The offset is the garbler's secret, and in releases 1.0 and 1.1 any master on the fabric can read it back. ECO 1 makes ``OFFSET_0`` to ``OFFSET_3`` read as zero, bit 0 of ``OFFSET_0`` and a read in the cycle behind a write included, as :doc:`interface` states. Writes, the offset that the slices use, ``cfg_pending``, the error responses and the other registers do not change. The change lies in the top's AHB-Lite register block, so only the top changes, and the slice's base layout is the release's.
+
+The RTL and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-source`` applies to a copy; ``rtl/``, ``tb/`` and the base's flow scripts stay as they are, so make rebuilds the base. In the RTL the read multiplexer returns zero for the four offset words, and the forwarding of a write to a read in the next cycle is kept for the other words alone.
+
+In the netlist the read data register loads the read value on a read and in reset, and the read value's multiplexer deselects every word while the fabric reset is asserted, which gives zero. The ECO gives that multiplexer a reset that is also asserted on a read of an offset word (address bit 4 low): a spare NAND2 of the synchronized reset's inverse and address bit 4 drives it, a spare inverter drives its inverse, one pair beside each of the two places where the multiplexer takes the reset, and the multiplexer's inputs that took the reset or its inverse take these instead. The hold logic and every other register keep the true reset. Bit 0, whose read value does not follow that reset alone, has one more input gated by a spare NOR2. ``flow/eco/plan_offset.py`` finds these inputs by structure from the routed netlist and simulates the result against the change order on 2,048 patterns before it writes the plan, and the sign-off command's equivalence check proves the final netlist equal to the patched RTL's synthesized netlist.
+
+The ECO is a scripted stage on the routed base database (``make final-eco gds-eco``): the plan rewires five spares in two groups, each beside the gates that it serves, and their tie nets, with no cell added, removed, moved or resized. The changed nets are routed in a scratch session in which every other net is held as special wiring, and their wiring is spliced into the patched DEF, whose every other line stays byte-identical. They are routed on M2 to M6, since two of the nets that gain or lose a pin already reach M6 and are routed again whole; M7 to M9 and their vias stay as they were. Run ``r24_eco1`` records the spares, nets, layers and figures.
 
 Known limits
 ------------

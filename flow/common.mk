@@ -6,8 +6,8 @@ BUILD ?= build
 # release 1.0's outline)
 OUTLINE ?= derivative
 export OUTLINE
-# Spare cell groups in the base of both levels (flow/spares.tcl): on, or off for release 1.1's layout
-SPARES ?= off
+# Spare cell groups in the base of both levels (flow/spares.tcl): on from release 1.2, off for release 1.1's layout
+SPARES ?= on
 export SPARES
 # The flow scripts' platform, where the machine keeps it unless the environment says otherwise
 FLOW_HOME ?= /opt/orfs/flow
