@@ -236,3 +236,23 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 6,601 and 7,369 (top's own)
+   * - ``r23_spare_base``
+     - both
+     - db6f327, cb355af
+     - release 1.2's base with spare groups at both levels: trials at global route, whole sign-off runs with --record; slice SIGNOFF OPEN (the command's constraint check counts the spare flip-flops as unclocked), cluster SIGNOFF FAIL on IR (2.54% at a buffer above the keep-out)
+     - +15.2 and +105.2
+     - 0
+     - +10.6 and +7.0
+     - 0
+     - 0
+     - 6,738.5 and 7,423.5 (spares apart; 142.9 and 149.6 in spares)
+   * - ``r24_eco1``
+     - cluster
+     - d6dcd94
+     - ECO 1 on the routed base: five spares rewired on M1 to M6, 17 nets rerouted, no cell added, removed, moved or resized; whole sign-off with --record, frozen check passed
+     - +40.8 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - 0
+     - 7,423.5 (the base's)
