@@ -96,6 +96,14 @@ check-cluster-fault: $(CLUSTER_BUILD)/5_placed.odb
 	  echo "check-cluster-fault: FAIL (the floorplan check passed a die one site wider)"; exit 1; fi
 	@grep '^FAIL outline' $(CLUSTER_BUILD)/faults/placed_wider.log && echo "check-cluster-fault: PASS (caught)" || \
 	  { echo "check-cluster-fault: FAIL (the check failed, but not on the outline)"; tail -5 $(CLUSTER_BUILD)/faults/placed_wider.log; exit 1; }
+	python3 scripts/doctor_rows.py $(CLUSTER_BUILD)/5_placed.def $(CLUSTER_BUILD)/faults/placed_first_rows.def \
+	  --keepout $$(awk '$$1 == "keepout_um" { print $$2, $$3, $$4, $$5 }' $(CLUSTER_BUILD)/floorplan.txt)
+	@if python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/faults/placed_first_rows.def \
+	  --settings $(CLUSTER_SCRIPTS)/settings.tcl --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt \
+	  --outline $(OUTLINE) > $(CLUSTER_BUILD)/faults/placed_first_rows.log 2>&1; then \
+	  echo "check-cluster-fault: FAIL (the floorplan check passed the first spare base's rows)"; exit 1; fi
+	@grep '^FAIL row rails' $(CLUSTER_BUILD)/faults/placed_first_rows.log && echo "check-cluster-fault: PASS (caught)" || \
+	  { echo "check-cluster-fault: FAIL (the check failed, but not on the row rails)"; tail -5 $(CLUSTER_BUILD)/faults/placed_first_rows.log; exit 1; }
 
 .PHONY: synth-cluster floorplan-cluster power-cluster scan-cluster global-cluster place-cluster route-cluster \
   picture-cluster

@@ -103,10 +103,11 @@ picture-spares: $(SLICE_BUILD)/spares.png $(CLUSTER_BUILD)/spares.png
 
 # The project's own checks on the ECO's layout and on the patched copy: flat timing with the slice, skew, IR at the
 # clock cells, keep-out and bumps, the scan flush, and reset from unknown state on the patched RTL
-.PHONY: eco-checks
+.PHONY: eco-checks spares-eco
 # Every check runs even when an earlier one fails, and the target fails at the end.
 eco-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory spares-eco || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing skew ir-clock keepout CHECK_CLUSTER=$(ECO_BUILD) \
 	  CHECK_FLAT_CONFIG=signoff/gce_cluster_eco.toml CHECK_CLUSTER_RUNS=$(BUILD)/signoff/gce_cluster_eco \
 	  CHECK_FLAT=$(BUILD)/checks/flat_timing_eco CHECK_FLOORPLAN=$(CLUSTER_BUILD)/floorplan.txt || status=1; \
@@ -114,6 +115,11 @@ eco-checks:
 	  SIM_CLUSTER_CHAINS="$(wildcard $(CLUSTER_BUILD)/4_global.chains)" \
 	  SIM_CLUSTER_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" || status=1; \
 	exit $$status
+
+# Spares of the ECO's cluster: the spares that the plan names are passed over in the tie check, every other spare
+# stays as the base left it
+spares-eco:
+	$(SPARES_CHECK) --level gce_cluster --def $(ECO_BUILD)/9_final.def --used $(ECO_BUILD)/offset.plan
 
 # Hand-off views of the ECO's cluster: an abstract and a timing view a corner, each corner in a session of its own,
 # from the constraints without port drivers, as the base cluster's

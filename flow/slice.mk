@@ -100,7 +100,7 @@ define expect_failure
 endef
 
 .PHONY: check-flow-faults
-check-flow-faults: $(SLICE_NETLIST) $(SLICE_BUILD)/2_power.odb
+check-flow-faults: $(SLICE_NETLIST) $(SLICE_BUILD)/2_power.odb $(if $(filter on,$(SPARES)),$(SLICE_BUILD)/5_placed.odb)
 	@rm -rf $(SLICE_FAULTS) && mkdir -p $(SLICE_FAULTS)
 	grep -v 'record_outputs$$' $(SLICE_SDC) > $(SLICE_FAULTS)/unconstrained.sdc
 	{ cat $(SLICE_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(SLICE_FAULTS)/unmatched.sdc
@@ -110,7 +110,9 @@ check-flow-faults: $(SLICE_NETLIST) $(SLICE_BUILD)/2_power.odb
 	$(call expect_failure,supply,mkdir -p $(SLICE_FAULTS)/supply && \
 	  STAGE_INPUT=$(SLICE_BUILD)/2_power.odb STAGE_OUT=$(SLICE_FAULTS)/supply/cut $(PNR) flow/slice/plant_fault.tcl && \
 	  STAGE_INPUT=$(SLICE_FAULTS)/supply/cut.odb STAGE_OUT=$(SLICE_FAULTS)/supply/3_scan $(PNR) flow/slice/scan.tcl,supply net VDD is cut)
-	@echo "check-flow-faults: 4 passed, 0 failed"
+	$(if $(filter on,$(SPARES)),$(call expect_failure,spare-clock,STAGE_INPUT=$(SLICE_BUILD)/5_placed.odb \
+	  $(PNR) flow/slice/plant_spare_clock.tcl,clocks missing))
+	@echo "check-flow-faults: $(if $(filter on,$(SPARES)),5,4) passed, 0 failed"
 
 # Stages after placement, timed at the slow and fast corners
 SLICE_ROUTE_KIT = flow/slice/corners.tcl flow/slice/checks.tcl flow/slice/reports.tcl $(SLICE_SDC)

@@ -2,7 +2,8 @@
 
 # Cells of one group, in the order they stand in the row, and the tie that holds each input
 # A NAND or AOI held high and a NOR or XOR held low can each serve as an inverter once one input is rewired.
-# The flip-flop's clock and the clock gate's clock stay low, off every tree.
+# Every input is on the group's tie net, the flip-flop's and the clock gate's clock pins included, which the kit's
+# LEF marks USE CLOCK: they stay low, off every tree, and the timer holds them constant.
 set spare_prefix spare_
 
 # Grid pitch of each level in microns, x then y, on the site and row grids
@@ -168,7 +169,7 @@ proc place_spare_groups {block pitch_x pitch_y skip_split {region_group ""}} {
           $region_group addInst $inst
         }
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL"} continue
+          if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
           set iterm [$inst findITerm [$mterm getName]]
           if {[$mterm getIoType] eq "OUTPUT"} {
             if {$tie eq "-"} {

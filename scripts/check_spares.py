@@ -38,6 +38,47 @@ def stated_spares(path, level):
     raise CheckFailure(f"{path}: the table '{TABLE_TITLE}' has no row for {level}")
 
 
+# Read the connections of a DEF's NETS section: the net of each (component, pin)
+def read_connections(path):
+    pins = {}
+    section = False
+    name = None
+    open_statement = False
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if not section:
+                if stripped.startswith("NETS "):
+                    section = True
+                continue
+            if stripped.startswith("END NETS"):
+                return pins
+            if stripped.startswith("- "):
+                words = stripped.split()
+                name = words[1]
+                open_statement = True
+                stripped = " ".join(words[2:])
+            if not open_statement:
+                continue
+            head = stripped.split(" + ")[0] if not stripped.startswith("+") else ""
+            for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                pins[(component.replace("\\", ""), pin)] = name
+            if stripped.startswith("+") or " + " in stripped or stripped.endswith(";"):
+                open_statement = False
+    raise CheckFailure(f"{path} has no complete NETS section")
+
+
+def read_used(path):
+    used = set()
+    for line in open(need(path, "ECO plan")):
+        words = line.split()
+        if len(words) > 1 and words[0] == "spare":
+            used.add(words[1])
+    if not used:
+        raise CheckFailure(f"the ECO plan {path} names no spare")
+    return used
+
+
 def number(text, what):
     try:
         return float(text.replace(",", ""))
@@ -78,6 +119,45 @@ def check(options):
             logic.append((component["name"], centre))
     if unknown:
         raise CheckFailure(f"no LEF gives {', '.join(sorted(unknown)[:5])}")
+
+    # Every input of an unused spare, its clock included, is on its group's tie net, and no output of an unused
+    # spare other than a tie is connected; the spares that an ECO's plan names are passed over
+    used = read_used(options.used) if options.used else set()
+    connections = read_connections(options.def_file)
+    members = {}
+    for component in design["components"]:
+        match = re.match(rf"{SPARE_PREFIX}(g\d+)_", component["name"])
+        if match:
+            members.setdefault(match.group(1), []).append(component)
+    off_tie = []
+    driving = []
+    missing_used = sorted(used - {component["name"] for component in design["components"]})
+    if missing_used:
+        failures.append(f"the ECO plan names spares that the layout lacks: {', '.join(missing_used[:5])}")
+    for group, components in members.items():
+        ties = {connections.get((component["name"], pin)) for component in components
+                if re.match(r"^TIE(HI|LO)", component["master"])
+                for pin, info in macros[component["master"]]["pins"].items() if info["direction"] == "OUTPUT"}
+        ties.discard(None)
+        for component in components:
+            if component["name"] in used or re.match(r"^TIE(HI|LO)", component["master"]):
+                continue
+            for pin, info in macros[component["master"]]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = connections.get((component["name"], pin))
+                if info["direction"] == "OUTPUT":
+                    if net is not None:
+                        driving.append(f"{component['name']}/{pin} drives {net}")
+                elif net not in ties:
+                    off_tie.append(f"{component['name']}/{pin} " + (f"is on {net}" if net else "is unconnected"))
+    step(f"{options.level}: {sum(len(components) for components in members.values())} spare cells in "
+         f"{len(members)} groups, {len(used)} named by the ECO's plan; {len(off_tie)} inputs off their group's tie "
+         f"nets, {len(driving)} outputs connected")
+    if off_tie:
+        failures.append(f"{len(off_tie)} inputs of unused spares are off their group's tie nets, such as {off_tie[0]}")
+    if driving:
+        failures.append(f"{len(driving)} outputs of unused spares are connected, such as {driving[0]}")
     if not logic:
         raise CheckFailure(f"{options.def_file} holds no logic cells")
 
@@ -123,6 +203,7 @@ def main():
     parser.add_argument("--level", required=True, help="the level's row in the specification's table")
     parser.add_argument("--spec", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="an ECO's plan, whose spares are passed over in the tie check")
     options = parser.parse_args()
     run(f"spares {options.level}", lambda: check(options))
 

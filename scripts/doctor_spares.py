@@ -1,4 +1,5 @@
-# Copy of a layout without the spare groups of one region, for the spare check's fault run
+# Copy of a layout without the spare groups of one region, or with one spare pin cut off its net, for the spare
+# check's fault runs
 import argparse
 import re
 import sys
@@ -10,9 +11,24 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--region", help="a region of the DEF's REGIONS section")
     parser.add_argument("--box", nargs=4, type=float, help="or a box in um: x1 y1 x2 y2")
+    parser.add_argument("--cut-pin", nargs=2, metavar=("COMPONENT", "PIN"),
+                        help="or take one pin of a spare off its net and keep every component")
     options = parser.parse_args()
 
     text = open(options.source).read()
+    if options.cut_pin:
+        component, pin = options.cut_pin
+        if not component.startswith("spare_"):
+            sys.exit(f"doctor-spares: {component} is not a spare")
+        head, rest = text.split("\nNETS ", 1)
+        cut, count = re.subn(rf"\(\s*{re.escape(component)}\s+{re.escape(pin)}\s*\)", "", rest, count=1)
+        if not count:
+            sys.exit(f"doctor-spares: the DEF's nets do not hold {component}/{pin}")
+        with open(options.target, "w") as stream:
+            stream.write(head + "\nNETS " + cut)
+        print(f"doctor-spares: took {component}/{pin} off its net, wrote {options.target}")
+        return
+
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
     boxes = []

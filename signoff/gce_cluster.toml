@@ -95,9 +95,3 @@ reason = "descriptor bits 127:76 are reserved and ignored"
 
 [power]
 workload = "test=workload,seed=11"
-
-# Spare flip-flops and clock gates, whose clock pins a tie-low cell holds until an ECO clocks one from a leaf of its tree
-[[allow]]
-what = "undriven"
-names = ["spare_*.CLK"]
-reason = "the spare cells' clock pins are tied low on purpose, so that the spares stay off every clock tree"

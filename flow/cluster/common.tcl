@@ -65,15 +65,22 @@ proc save_stage {} {
 }
 
 # Fail on unconstrained endpoints and other gaps in the constraints
-# Input ports that the logic never reads count as unconstrained endpoints to the timer; they are passed over, and so
-# are the spare cells, whose flip-flops and clock gates have their clocks tied low.
+# Input ports that the logic never reads count as unconstrained endpoints to the timer; they are passed over. So is
+# a register clock pin that the timer holds constant, such as a spare flip-flop's clock on its group's tie-low net,
+# whatever its name; a clock pin that floats or is driven by logic is a gap.
 proc check_constraints {} {
   set block [ord::get_db_block]
   with_output_to_variable text { check_setup -verbose }
   set gaps {}
+  set unclocked 0
   foreach line [split $text \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name] || [string match spare_* $name]} continue
+    if {[string match Warning:* $name]} {
+      set unclocked [string match "*unclocked register/latch pin*" $name]
+      continue
+    }
+    if {$name eq ""} continue
+    if {$unclocked && [held_constant $name]} continue
     set term [$block findBTerm $name]
     if {$term ne "NULL" && [$term getIoType] eq "INPUT" &&
         ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} continue
@@ -83,6 +90,15 @@ proc check_constraints {} {
     puts $text
     error "the constraints leave [llength $gaps] gaps, such as [lrange $gaps 0 4]"
   }
+}
+
+# Return whether the timer holds a pin at a constant 0 or 1
+proc held_constant {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
 }
 
 # Fail on a supply pin off its net and on a grid with islands

@@ -1,19 +1,35 @@
 # Checks shared by the slice stages
 
 # Fail on unconstrained endpoints and other gaps in the constraints
-# The spare cells are passed over, since their flip-flops and clock gates have their clocks tied low.
+# A register clock pin that the timer holds constant, such as a spare flip-flop's clock on its group's tie-low net,
+# is passed over, whatever its name; a clock pin that floats or is driven by logic is a gap.
 proc check_constraints {} {
   with_output_to_variable text { check_setup -verbose }
   set gaps {}
+  set unclocked 0
   foreach line [split $text \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name] || [string match spare_* $name]} continue
+    if {[string match Warning:* $name]} {
+      set unclocked [string match "*unclocked register/latch pin*" $name]
+      continue
+    }
+    if {$name eq ""} continue
+    if {$unclocked && [held_constant $name]} continue
     lappend gaps $name
   }
   if {[llength $gaps]} {
     puts $text
     error "the constraints leave endpoints unconstrained or clocks missing: [llength $gaps] such as [lrange $gaps 0 4]"
   }
+}
+
+# Return whether the timer holds a pin at a constant 0 or 1
+proc held_constant {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
 }
 
 # Fail on a macro off the core, off the site grid, on another one or not fixed
