@@ -85,7 +85,8 @@ check-cluster: $(CLUSTER_BUILD)/5_placed.odb
 	python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/5_placed.def --settings $(CLUSTER_SCRIPTS)/settings.tcl \
 	  --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt --outline $(OUTLINE)
 
-# The same check on the placed cluster with its die one grid step wider (a site, 0.054 um), which must fail
+# The same check on the placed cluster with its die one grid step wider (a site, 0.054 um), and on a copy with the
+# first spare base's rows, which ended only the rows that touch the keep-out at its edges: both must fail
 .PHONY: check-cluster-fault
 check-cluster-fault: $(CLUSTER_BUILD)/5_placed.odb
 	@mkdir -p $(CLUSTER_BUILD)/faults
@@ -252,4 +253,6 @@ check-cluster-faults: $(CLUSTER_BUILD)/5_placed.odb $(CLUSTER_BUILD)/9_final.odb
 	$(call cluster_expect_failure,layout,klayout -zz -r flow/gds.py -rd design_def=$(CLUSTER_BUILD)/9_final.def \
 	  -rd out=$(CLUSTER_FAULTS)/no_slice.gds -rd top=$(CLUSTER_TOP) -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd gds="$(CELL_GDS)" -rd parts="",cells without a layout)
-	@echo "check-cluster-faults: 2 passed, 0 failed"
+	$(if $(filter on,$(SPARES)),$(call cluster_expect_failure,spare-clock,STAGE_INPUT=$(CLUSTER_BUILD)/5_placed.odb \
+	  STAGE_OUT=$(CLUSTER_FAULTS)/spare_clock STAGE_REPORTS=$(CLUSTER_FAULTS) $(PNR) $(CLUSTER_SCRIPTS)/plant_spare_clock.tcl,gaps))
+	@echo "check-cluster-faults: $(if $(filter on,$(SPARES)),3,2) passed, 0 failed"

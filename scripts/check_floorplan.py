@@ -7,6 +7,10 @@ import re
 import sys
 
 from outlines import OutlineError, same_size, stated_outline
+from row_rails import describe, rail_gaps
+
+# The kit's row height in um
+ROW_HEIGHT = 0.27
 
 
 def read_settings(path):
@@ -360,6 +364,10 @@ def main():
     check.report("keep-out shapes", not intruders,
                  f"{len(intruders)} shapes on {' '.join(sorted(banned))} inside" +
                  (f", such as {intruders[0]}" if intruders else ""))
+
+    # Rows against the rails: no row site where the grid has cut a rail along the row
+    faults = rail_gaps(design["rows"], design["special"], round(ROW_HEIGHT * units))
+    check.report("row rails", not faults, describe(faults, len(design["rows"]), units))
 
     # Pin sides
     sides = {"west": settings["west_ports"], "east": settings["east_ports"], "south": settings["south_ports"]}

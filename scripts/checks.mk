@@ -58,11 +58,11 @@ endef
 
 .PHONY: layout-checks layout-faults slvt-share utilization flat-timing skew ir-clock keepout sram-power \
   exchange-latency slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  bumps-fault sram-power-fault exchange-latency-fault spares spares-fault
-layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency \
+  bumps-fault sram-power-fault exchange-latency-fault spares spares-fault row-rails row-rails-fault
+layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency row-rails \
   $(if $(filter on,$(SPARES)),spares)
 layout-faults: slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  bumps-fault sram-power-fault exchange-latency-fault $(if $(filter on,$(SPARES)),spares-fault)
+  bumps-fault sram-power-fault exchange-latency-fault row-rails-fault $(if $(filter on,$(SPARES)),spares-fault)
 
 # SLVT share by level
 SLVT_SHARE = python3 scripts/check_slvt_share.py --lef $(CHECK_CELL_LEFS) --copies 8 --limit-pct 28
@@ -110,13 +110,26 @@ utilization-fault:
 	$(call expect_fault,outline-other,$(UTILIZATION) --outline $(OTHER_OUTLINE) \
 	  --slice-start $(CHECK_SLICE_START) --cluster $(CHECK_CLUSTER_DEF),is not the stated)
 
+# Rows against the rails of both levels' final layouts: no row site where the grid has cut a rail along its row
+ROW_RAILS = python3 scripts/row_rails.py
+row-rails:
+	$(ROW_RAILS) --level gce_slice --def $(CHECK_SLICE_DEF)
+	$(ROW_RAILS) --level gce_cluster --def $(CHECK_CLUSTER_DEF)
+
+# The cluster with the first spare base's rows, which ended only the rows that touch the keep-out at its edges
+row-rails-fault:
+	$(call plant_fault,row-rails,python3 scripts/doctor_rows.py $(CHECK_CLUSTER_DEF) $(LAYOUT_FAULTS)/cluster_first_rows.def \
+	  --keepout $$(awk '$$1 == "keepout_um" { print $$2, $$3, $$4, $$5 }' $(CHECK_FLOORPLAN)))
+	$(call expect_fault,row-rails,$(ROW_RAILS) --level gce_cluster --def $(LAYOUT_FAULTS)/cluster_first_rows.def,where a rail is cut)
+
 # Spare cells of both levels against the specification's table
 SPARES_CHECK = python3 scripts/check_spares.py --spec doc/spec.rst --lef $(CHECK_LEFS)
 spares:
 	$(SPARES_CHECK) --level gce_slice --def $(CHECK_SLICE_DEF)
 	$(SPARES_CHECK) --level gce_cluster --def $(CHECK_CLUSTER_DEF)
 
-# Take out one region's groups: the slice's engine band, and the top's AHB-Lite block at the middle of the spine
+# Take out one region's groups: the slice's engine band, and the top's AHB-Lite block at the middle of the spine; then
+# take one spare flip-flop's clock pin off its group's tie net at each level
 spares-fault:
 	$(call plant_fault,spares-slice,python3 scripts/doctor_spares.py $(CHECK_SLICE_DEF) \
 	  $(LAYOUT_FAULTS)/slice_band_spares.def --region engines)
@@ -126,6 +139,14 @@ spares-fault:
 	  $(LAYOUT_FAULTS)/cluster_middle_spares.def --box 240 150 370 230)
 	$(call expect_fault,spares-cluster,$(SPARES_CHECK) --level gce_cluster \
 	  --def $(LAYOUT_FAULTS)/cluster_middle_spares.def,the specification states)
+	$(call plant_fault,spare-clock-slice,python3 scripts/doctor_spares.py $(CHECK_SLICE_DEF) \
+	  $(LAYOUT_FAULTS)/slice_spare_clock.def --cut-pin spare_g000_flop CLK)
+	$(call expect_fault,spare-clock-slice,$(SPARES_CHECK) --level gce_slice \
+	  --def $(LAYOUT_FAULTS)/slice_spare_clock.def,spare_g000_flop/CLK is unconnected)
+	$(call plant_fault,spare-clock-cluster,python3 scripts/doctor_spares.py $(CHECK_CLUSTER_DEF) \
+	  $(LAYOUT_FAULTS)/cluster_spare_clock.def --cut-pin spare_g000_flop CLK)
+	$(call expect_fault,spare-clock-cluster,$(SPARES_CHECK) --level gce_cluster \
+	  --def $(LAYOUT_FAULTS)/cluster_spare_clock.def,spare_g000_flop/CLK is unconnected)
 
 # Flat timing, skew and exchange legs
 # The three share one set of timer sessions, which rerun only when a netlist, parasitics or constraint changes.

@@ -89,23 +89,34 @@ foreach name $keepout_layers {
 }
 puts "Keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout] um"
 
-# Split the rows at the keep-out
-# Rows that only touch it are split too, since the keep-out cuts their rail.
+# Split the rows at the rail cut
+# The grid cuts the rails over the keep-out and its margin, which reaches rows that do not touch the keep-out. One
+# rectangle gives both cuts: the keep-out widened by the margin, out to the site grid in x and to the middle of a row
+# in y. The power step cuts the rails at its edges, and no row site stands inside it, so no cell sits on a row
+# whose rails are cut.
+set rail_cut [list [expr {floor(([lindex $keepout 0] - $rail_cut_margin) / $site_width + 1e-6) * $site_width}] \
+  [expr {(floor(([lindex $keepout 1] - $rail_cut_margin) / $row_height - 0.5 + 1e-6) + 0.5) * $row_height}] \
+  [expr {ceil(([lindex $keepout 2] + $rail_cut_margin) / $site_width - 1e-6) * $site_width}] \
+  [expr {(ceil(([lindex $keepout 3] + $rail_cut_margin) / $row_height + 0.5 - 1e-6) - 0.5) * $row_height}]]
+lassign [lmap value $rail_cut { dbu $value }] cut_x1 cut_y1 cut_x2 cut_y2
+puts "Rail cut [format {%.3f %.3f %.3f %.3f} {*}$rail_cut] um"
+set split 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $y1 || [$box yMin] > $y2} continue
+  if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2} continue
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set row_site [$row getSite]
   set step [$row getSpacing]
-  set left_sites [expr {($x1 - [lindex $origin 0]) / $step}]
-  set right_start [expr {$x2}]
-  set right_sites [expr {([$box xMax] - $right_start) / $step}]
+  set left_sites [expr {($cut_x1 - [lindex $origin 0]) / $step}]
+  set right_sites [expr {([$box xMax] - $cut_x2) / $step}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_west $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $left_sites $step
-  odb::dbRow_create $block ${name}_east $row_site $right_start [lindex $origin 1] $orient HORIZONTAL $right_sites $step
+  odb::dbRow_create $block ${name}_east $row_site $cut_x2 [lindex $origin 1] $orient HORIZONTAL $right_sites $step
+  incr split
 }
+puts "Split $split rows at the rail cut"
 
 # Insert taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
@@ -116,6 +127,7 @@ puts $report [format "slice_um %.3f %.3f" $slice_width $slice_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "spine_um %.3f %.3f" $spine_low $spine_high]
 puts $report [format "keepout_um %.3f %.3f %.3f %.3f" {*}$keepout]
+puts $report [format "railcut_um %.3f %.3f %.3f %.3f" {*}$rail_cut]
 puts $report "columns_um $columns"
 puts $report [format "rows_um %.3f %.3f" $south_y $north_y]
 close $report

@@ -36,7 +36,13 @@ proc route_or_stop {args} {
 }
 
 # Route
-route_or_stop -congestion_iterations 100 -verbose
+# This first route only gives the repair its wire parasitics, and the full route after the repair, which detailed
+# routing takes, must be clear. On the base whose rows stop at the rail cut, it left one M2 edge in the spine's
+# south half a track over its adjusted capacity with the physical track free, so it may end over; its report stays.
+set first_report $::env(STAGE_REPORTS)/global_route_first_congestion.rpt
+global_route -congestion_iterations 100 -verbose -allow_congestion -congestion_report_file $first_report
+set first_over [expr {[file exists $first_report] ? [llength [regexp -all -inline {violation type} [read [open $first_report]]]] : 0}]
+puts "first global route: $first_over places over capacity before the repair, see $first_report"
 estimate_parasitics -global_routing
 report_stage global_route_first
 

@@ -3,8 +3,14 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-lassign [lmap value [lrange [lindex [regexp -inline {keepout_um ([^\n]+)} [read [open $build/floorplan.txt]]] 1] 0 3] { expr {$value} }] \
+set floorplan [read [open $build/floorplan.txt]]
+lassign [lmap value [lrange [lindex [regexp -inline {keepout_um ([^\n]+)} $floorplan] 1] 0 3] { expr {$value} }] \
   keepout_x1 keepout_y1 keepout_x2 keepout_y2
+lassign [lmap value [lrange [lindex [regexp -inline {railcut_um ([^\n]+)} $floorplan] 1] 0 3] { expr {$value} }] \
+  cut_x1 cut_y1 cut_x2 cut_y2
+if {![info exists cut_y2] || $cut_y2 eq ""} {
+  error "the floorplan record gives no rail cut"
+}
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -65,15 +71,17 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -
   -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Widen the keep-out while the grid is built
-# pdngen ends its straps up to 0.3 um inside a routing obstruction, so it sees copies 1 um wider on every side, which
-# go again once the grid stands; the keep-out's own obstructions stay as they are.
-set keepout_margin 1.0
+# Widen the keep-out to the floorplan's rail cut while the grid is built
+# pdngen ends its straps up to 0.3 um inside a routing obstruction and cuts its rails one M1 spacing short of it, so
+# it sees copies of the rail cut less that spacing on every side: its rails then end on the rail cut's edges, where
+# the floorplan's rows end, and its straps stay clear of the keep-out. The copies go again once the grid stands; the
+# keep-out's own obstructions stay as they are.
+set rail_spacing [[$tech findLayer M1] getSpacing]
 set widened {}
 foreach name $keepout_layers {
   lappend widened [odb::dbObstruction_create $block [$tech findLayer $name] \
-    [dbu [expr {$keepout_x1 - $keepout_margin}]] [dbu [expr {$keepout_y1 - $keepout_margin}]] \
-    [dbu [expr {$keepout_x2 + $keepout_margin}]] [dbu [expr {$keepout_y2 + $keepout_margin}]]]
+    [expr {[dbu $cut_x1] + $rail_spacing}] [expr {[dbu $cut_y1] + $rail_spacing}] \
+    [expr {[dbu $cut_x2] - $rail_spacing}] [expr {[dbu $cut_y2] - $rail_spacing}]]
 }
 pdngen
 foreach obstruction $widened {

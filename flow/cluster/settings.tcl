@@ -28,6 +28,9 @@ set spine_height 72.0
 set keepout_size 20.0
 set pin_edge_band 0.54
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+# The power grid's cut around the keep-out, in microns on every side: the grid's straps end up to 0.3 um inside an
+# obstruction, so they are cut 1 um wider than the keep-out. The rows stop at the same cut.
+set rail_cut_margin 1.0
 
 # Routing
 set signal_layers M2-M7
@@ -36,7 +39,10 @@ set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M7
 set slice_top_layer M6
 set top_signal_layer M7
-set route_adjustments {M2 0.1}
+# M2 keeps 95% of its tracks for the global router. At 90%, once the rows stopped at the rail cut, one M2 gcell edge
+# among the record merge's output registers stayed a track over its adjusted capacity after 300 rounds, with its
+# physical tracks free.
+set route_adjustments {M2 0.05}
 set port_reach_spacing {M7 *3}
 
 # Pins by edge
