@@ -31,7 +31,13 @@ proc route_or_stop {args} {
 }
 
 # Route
-route_or_stop -congestion_iterations 100 -verbose
+# This first route only gives the repair its wire parasitics, and the full route after the repair, which detailed
+# routing takes, must be clear. With the strap pairs at the banks' row ends, it left three gcell edges above the
+# banks a track over their adjusted capacity with their physical tracks free, so it may end over; its report stays.
+set first_report $reports/global_route_first_congestion.rpt
+global_route -congestion_iterations 100 -verbose -allow_congestion -congestion_report_file $first_report
+set first_over [expr {[file exists $first_report] ? [llength [regexp -all -inline {violation type} [read [open $first_report]]]] : 0}]
+puts "first global route: $first_over places over capacity before the repair, see $first_report"
 estimate_parasitics -global_routing
 report_stage global_route_first
 
@@ -42,7 +48,15 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-route_or_stop -end_incremental
+
+# Route everything again after the repair
+# The update's congestion markers stay in the database and would be written again by the full route, so they go.
+global_route -end_incremental -allow_congestion
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+route_or_stop -congestion_iterations 100
 
 # Check antennas
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7; bridges cure what a rule would find.
