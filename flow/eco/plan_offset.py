@@ -15,6 +15,9 @@ import sys
 OUTPUTS = ("Y", "QN", "Q", "H", "L", "GCLK")
 WIDTH = 512
 MASK = (1 << WIDTH) - 1
+# Seeds of the random patterns that the search judges by, and of those that check its plan afterwards
+SEARCH_SEEDS = (1, 2, 3, 4)
+CHECK_SEEDS = (5, 6, 7, 8)
 
 
 def progress(message):
@@ -248,9 +251,14 @@ def main():
     running_source = running_nets[0]
 
     # Apply them to a copy: offset reset = NAND(running, address bit 4), and its inverse
-    before, offset_read = simulate(design, flops, reset_out, hold, address, 1)
-    if not offset_read:
-        fail("the patterns hold no read of an offset word")
+    # The search judges each step on the patterns of SEARCH_SEEDS; the plan is then checked on CHECK_SEEDS, which the
+    # search never saw. On the second spare base, a gate judged on one seed's patterns alone passed it and failed the
+    # next seed's.
+    befores = {}
+    for seed in SEARCH_SEEDS:
+        befores[seed] = simulate(design, flops, reset_out, hold, address, seed)
+        if not befores[seed][1]:
+            fail(f"the patterns of seed {seed} hold no read of an offset word")
     for name, pin, net, kind in rewires:
         design.instances[name][1][pin] = "eco1_reset" if kind == "reset" else "eco1_running"
     design.instances["eco1_nand"] = ["NAND2x1_ASAP7_75t_L", {"A": running_source, "B": address, "Y": "eco1_reset"}]
@@ -260,8 +268,11 @@ def main():
              ("inv", "eco1_running", {"A": "eco1_reset"})]
 
     def misses():
-        after, _ = simulate(design, flops, reset_out, hold, address, 1)
-        return [index for index, (old, new) in enumerate(zip(before, after)) if new != old & ~offset_read & MASK]
+        wrong = set()
+        for seed, (before, offset_read) in befores.items():
+            after, _ = simulate(design, flops, reset_out, hold, address, seed)
+            wrong |= {index for index, (old, new) in enumerate(zip(before, after)) if new != old & ~offset_read & MASK}
+        return sorted(wrong)
 
     # Gate one more input for each bit that still misses: an input whose inverse exists, through NOR(inverse, reset)
     missing = misses()
@@ -306,13 +317,14 @@ def main():
     left = misses()
     if left:
         fail(f"bits {left} still differ from the change order")
-    for seed in (2, 3, 4):
+    for seed in CHECK_SEEDS:
         before, offset_read = simulate(Design(read_netlist(options.netlist), functions), flops, reset_out, hold,
                                        address, seed)
         after, _ = simulate(design, flops, reset_out, hold, address, seed)
         if any(new != old & ~offset_read & MASK for old, new in zip(before, after)):
             fail(f"the plan differs from the change order on the patterns of seed {seed}")
-    progress(f"the plan meets the change order on {4 * WIDTH} patterns")
+    progress(f"the plan meets the change order on {len(SEARCH_SEEDS) * WIDTH} patterns of the search and "
+             f"{len(CHECK_SEEDS) * WIDTH} patterns that the search did not see")
 
     # Split the rewired inputs into clusters of nearby gates, each served by its own copy of the spares
     # One copy for all drove a wire of some 130 um from the multiplexer's west end to a gate beside the address
