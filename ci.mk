@@ -10,7 +10,7 @@ ci: ci-model ci-units ci-outlines ci-checks
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Run the bench checks beside the layout steps
-# The bench side's three runs take 13 cores between them, and the layout steps eight threads.
+# The bench side peaks at about 28 GB and five cores, and the layout steps take eight threads, so both fit the machine.
 # Each side stops at its first failing step, and this step fails unless both sides leave an exit status of 0.
 ci-checks: sram-view
 	@mkdir -p $(CI_OUT)
@@ -46,36 +46,35 @@ ci-units:
 	$(MAKE) unit-hash
 	$(MAKE) unit-slice
 
-# The sign-off command's lock, design, bench, mutants and coverage checks at each level and on the cluster with
+# The sign-off command's lock, design, bench, mutants and coverage checks at each level, then on the cluster with
 # ECO 1, whose configuration takes the patched copy of the RTL and bench
-# The three runs go side by side, each on a pinned share of the cores (CI_BENCH_JOBS, run name then cores), beside
-# the layout steps' eight threads. Each run's lines carry its name, and the step fails unless every run leaves an
-# exit status of 0.
+# The two levels run side by side, which peaked at 30 GB of memory together; the ECO's run follows alone. Each run's
+# lines carry its name, and the step fails unless every run leaves an exit status of 0.
 CI_BENCH_CHECKS = lock,design,bench,mutants,coverage
-CI_BENCH_JOBS = cluster 5 eco 5 slice 3
+CI_BENCH_LEVELS = cluster slice
 
 ci-bench: sram-view
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory eco-source
-	@set -- $(CI_BENCH_JOBS); \
-	while [ $$# -ge 2 ]; do \
-	  run=$$1; cores=$$2; shift 2; \
-	  case $$run in eco) config=signoff/gce_cluster_eco.toml;; *) config=signoff/gce_$$run.toml;; esac; \
-	  vars=$$( [ $$run != slice ] && echo "-D outline=$(OUTLINE)" ); \
-	  rm -f $(CI_OUT)/ci_$${run}_bench.status; \
-	  echo "signoff run $$config $$vars -j $$cores --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${run}_bench"; \
-	  ( signoff run $$config $$vars -j $$cores --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${run}_bench 2>&1; \
-	    echo $$? > $(CI_OUT)/ci_$${run}_bench.status ) | sed -u "s/^/$$run: /" & \
+	@for level in $(CI_BENCH_LEVELS); do \
+	  rm -f $(CI_OUT)/ci_$${level}_bench.status; \
+	  vars=$$( [ $$level = cluster ] && echo "-D outline=$(OUTLINE)" ); \
+	  echo "signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench"; \
+	  ( signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench 2>&1; \
+	    echo $$? > $(CI_OUT)/ci_$${level}_bench.status ) | sed -u "s/^/$$level: /" & \
 	done; \
 	wait; \
 	status=0; \
-	set -- $(CI_BENCH_JOBS); \
-	while [ $$# -ge 2 ]; do \
-	  run=$$1; shift 2; \
-	  result=$$(cat $(CI_OUT)/ci_$${run}_bench.status 2>/dev/null); \
-	  echo "ci-bench: $$run exit status $${result:-missing}"; \
+	for level in $(CI_BENCH_LEVELS); do \
+	  result=$$(cat $(CI_OUT)/ci_$${level}_bench.status 2>/dev/null); \
+	  echo "ci-bench: $$level exit status $${result:-missing}"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
+	echo "signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench"; \
+	( signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench \
+	  2>&1; echo $$? > $(CI_OUT)/ci_eco_bench.status ) | sed -u "s/^/eco: /"; \
+	result=$$(cat $(CI_OUT)/ci_eco_bench.status 2>/dev/null); \
+	echo "ci-bench: eco exit status $$result"; [ "$$result" = 0 ] || status=1; \
 	exit $$status
 
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view

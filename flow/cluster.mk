@@ -254,5 +254,5 @@ check-cluster-faults: $(CLUSTER_BUILD)/5_placed.odb $(CLUSTER_BUILD)/9_final.odb
 	  -rd out=$(CLUSTER_FAULTS)/no_slice.gds -rd top=$(CLUSTER_TOP) -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd gds="$(CELL_GDS)" -rd parts="",cells without a layout)
 	$(if $(filter on,$(SPARES)),$(call cluster_expect_failure,spare-clock,STAGE_INPUT=$(CLUSTER_BUILD)/5_placed.odb \
-	  STAGE_OUT=$(CLUSTER_FAULTS)/spare_clock STAGE_REPORTS=$(CLUSTER_FAULTS) $(PNR) $(CLUSTER_SCRIPTS)/plant_spare_clock.tcl,gaps))
+	  STAGE_OUT=$(CLUSTER_FAULTS)/spare_clock STAGE_REPORTS=$(CLUSTER_FAULTS) $(PNR) $(CLUSTER_SCRIPTS)/plant_spare_clock.tcl,gaps.*spare_g000_flop/CLK))
 	@echo "check-cluster-faults: $(if $(filter on,$(SPARES)),3,2) passed, 0 failed"

@@ -111,7 +111,7 @@ check-flow-faults: $(SLICE_NETLIST) $(SLICE_BUILD)/2_power.odb $(if $(filter on,
 	  STAGE_INPUT=$(SLICE_BUILD)/2_power.odb STAGE_OUT=$(SLICE_FAULTS)/supply/cut $(PNR) flow/slice/plant_fault.tcl && \
 	  STAGE_INPUT=$(SLICE_FAULTS)/supply/cut.odb STAGE_OUT=$(SLICE_FAULTS)/supply/3_scan $(PNR) flow/slice/scan.tcl,supply net VDD is cut)
 	$(if $(filter on,$(SPARES)),$(call expect_failure,spare-clock,STAGE_INPUT=$(SLICE_BUILD)/5_placed.odb \
-	  $(PNR) flow/slice/plant_spare_clock.tcl,clocks missing))
+	  $(PNR) flow/slice/plant_spare_clock.tcl,clocks missing.*spare_g000_flop/CLK))
 	@echo "check-flow-faults: $(if $(filter on,$(SPARES)),5,4) passed, 0 failed"
 
 # Stages after placement, timed at the slow and fast corners
