@@ -28,15 +28,15 @@ gce_slice,bench_exchange_latency_0_to_3,4
 gce_slice,bench_exchange_latency_3_to_0,6
 gce_slice,bench_exchange_latency_4_to_7,4
 gce_slice,bench_exchange_latency_7_to_4,6
-gce_slice,cell_area_um2,6881.42
+gce_slice,cell_area_um2,6782.4
 gce_slice,core_area_um2,19829.7
 gce_slice,die_area_um2,21065.7
 gce_slice,excepted_endpoints,0
 gce_slice,exceptions,2
-gce_slice,hold_slack_ns,0.010556
+gce_slice,hold_slack_ns,0.010846
 gce_slice,period_ns,0.941
-gce_slice,power_mw,34.3642
-gce_slice,setup_slack_ns,0.015196
+gce_slice,power_mw,34.2277
+gce_slice,setup_slack_ns,0.021553
 gce_slice,synth_cells,34832
 gce_slice,timed_endpoints,33746
-gce_slice,wire_length_um,408121
+gce_slice,wire_length_um,412826
