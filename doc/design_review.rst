@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. A review of the plan for release 1.2, the spare cells in the base of both levels and ECO 1, by reading alone against the requirements, the released RTL of the AHB-Lite block, the floorplan, placement and check scripts, the release 1.1 record and the sign-off command's notes, with no flow run, added E1 to E5, all serious, and three minor points, the rows E6 to E8. Rows R1 to 3.9 give the state at two engines, and rows L1 to E8 the state at one engine, the design as built (release 1.1 from D1 on, release 1.2 from E1 on).
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. A review of the plan for release 1.2, the spare cells in the base of both levels and ECO 1, by reading alone against the requirements, the released RTL of the AHB-Lite block, the floorplan, placement and check scripts, the release 1.1 record and the sign-off command's notes, with no flow run, added E1 to E5, all serious, and three minor points, the rows E6 to E8. A review of the first base with spares, by reading the landed records of that base and of ECO 1 (runs ``r23_spare_base`` and ``r24_eco1``), the spare step of the flow, the three sign-off configurations, the pending list, the sign-off command's constraint and structure checks and the kit's cell views, with the timer tried on a two-flip-flop netlist and no flow run, added F1 to F5, four of them serious. Rows R1 to 3.9 give the state at two engines, and rows L1 to F5 the state at one engine, the design as built (release 1.1 from D1 on, release 1.2 from E1 on, its second base from F1 on).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - serious
      - Every spare carries the prefix ``spare_``; the chain rule, the flow's constraint checks, the SLVT share and the cell counts leave it out, and ``scripts/check_spares.py`` counts those cells.
      - CI's floorplan check and both levels' tree stages with the spares in; ``make spares``
-     - passed: both tree stages and the floorplan check passed with the spares in, and the spare counts match the specification (``r23_spare_base``). The sign-off command's constraint check still counts the 86 and 90 spare flip-flops as registers with no clock and has no listing for them, so that item stands open in ``signoff/pending`` as a fault of the command
+     - passed: both tree stages and the floorplan check passed with the spares in, and the spare counts match the specification (``r23_spare_base``). The sign-off command's constraint check counted the 86 and 90 spare flip-flops as registers with no clock; that stood on their floating clock pins, a fault of the design, not of the command (F1 to F3), and the item is closed on the second base
    * - E3
      - No ECO could use a spare flip-flop or clock gate as planned: ``[frozen]`` keeps the clock tree with no exception, and such a flip-flop would be off every chain. Flip-flops and clock gates were nearly half the spare area, and with only a tie-low cell a NAND or XOR cannot serve as an inverter.
      - serious
@@ -337,3 +337,33 @@ The plan was reviewed against the requirements before design work, by reading al
      - The bench patch observes the offset through the garbled records instead, and every bench check of the ECO (bench, gate simulation, coverage, mutants, the four-state reset run) runs the patched copy. A new test, ``offset_hidden``, reads every offset register after writes, in the cycle behind a write and after each reset alone and both together.
      - ``make eco-bench``, ``make eco-bench-base`` (the new test must fail on the base's RTL), ``gce_cluster_eco``'s function checks
      - see ``r24_eco1``
+   * - F1
+     - The spares' clock pins float. The spare step tied only pins whose LEF use is SIGNAL; the kit's LEF gives the flip-flop's and the clock gate's CLK pins USE CLOCK, so they were never connected: a first whole run of the slice found 158 undriven spare clock pins, and the constraint check counted the 86 and 90 spare flip-flops as unclocked. A floating clock input draws crowbar current and can toggle the cell in silicon.
+     - serious
+     - Every input of a spare, its clock included, is on its group's tie net (``flow/spares.tcl``). The timer then holds the clock pins at a constant 0, and the command's constraint check passes over register clock pins that the timer holds constant, so the tied spares need no entry.
+     - the whole runs of both levels, constrained and structure, with no spare named in any configuration; ``make spares`` fails on a DEF with one spare clock pin cut (``make spares-fault``)
+     - passed: the whole runs of the slice, the cluster and the ECO on the second base passed constrained (19 of 19) and structure with no spare named in any configuration (``r25_second_base``, ``r26_eco1_second_base``), and ``make spares`` passed on both levels; ``make spares-fault`` failed the check at each level on a copy with ``spare_g000_flop/CLK`` cut off its tie net
+   * - F2
+     - ``signoff/pending`` listed the spare flip-flops under constrained as a fault of the command, and all three configurations listed ``spare_*.CLK`` under ``[[allow]] what = "undriven"`` as tied low on purpose. Both stood on F1's floating pins.
+     - serious
+     - The four rows and the three listings are gone.
+     - ``signoff/pending`` has no constrained row, and no configuration names a spare
+     - done: ``signoff/pending`` is empty and no configuration names a spare (commit 3e028cf); the constraint check passed at both levels in the early runs and the whole runs (``r25_second_base``)
+   * - F3
+     - The flow's own constraint check passed over every line that started with the spare prefix, so it stood in for F2's rows while the pins floated, and would pass a spare with any input off its tie net.
+     - serious
+     - It passes over a register clock pin only where the timer holds it constant, whatever its name (``flow/slice/checks.tcl``, ``flow/cluster/common.tcl``).
+     - the check fails on a layout with one spare clock pin cut (``make check-flow-faults`` at the slice, in CI; ``make check-cluster-faults`` at the top), and passes at every stage of both levels' base
+     - passed: at the slice the fault case cut ``spare_g000_flop/CLK``, and the check stopped on that one pin while it passed over the 85 tied ones; at the top it stopped with that pin among its gaps (``make check-cluster-faults``, 3 caught); every stage of both levels' second base passed the check (``r25_second_base``)
+   * - F4
+     - The power grid cut the M1 and M2 rails over the keep-out and its margin (y 197.91 to 219.51 um, and 1 um beside it), but the floorplan split only the rows that touch the keep-out, at its own edges. The clock tree placed a core-clock trunk buffer in such a row, and the cluster's IR read 2.36% VDD and 2.54% VSS against its 1.2% share.
+     - serious
+     - One rectangle, the rail cut, gives both: the keep-out plus the grid's 1 um margin, out to the site grid in x and to the middle of a row in y, (192.078, 197.505) to (214.164, 219.915) um. The floorplan splits every row that it crosses (84 rows), and the power step hands the grid that rectangle less one M1 spacing, so the rails end on its edges. The top's spare grid skips the rows so split.
+     - the cluster floorplan check fails on a copy with the first spare base's rows (``make check-cluster-fault``, in CI) and passes on the new base; ``make row-rails`` on both levels' final layouts, and its fault run on the same copy; the cluster's IR by rail and at the clock cells within their shares
+     - passed: the floorplan check and ``make row-rails`` fail on the copy with the first spare base's rows (6,160 sites in 160 rows) and pass on the second base; the cluster's IR is 0.794% on VDD and 0.720% on VSS against its 1.2% share, worst at the slices, and the clock cells over both levels read 1.201% and 1.062% against 1.6% (``r25_second_base``)
+   * - F5
+     - ECO 1's whole sign-off run was still going when work stopped, so its verdict and frozen figures were not recorded; CI on a clean clone took 1,930 s against a 20-minute aim, with the ECO's bench checks run after both levels'.
+     - minor
+     - The long runs start early and side by side at pinned cores; CI runs the ECO's bench checks beside the levels' (``CI_BENCH_JOBS``), and ``make release`` runs the cluster's and the ECO's sign-off side by side.
+     - the run records of the new base and the ECO each give a whole verdict line; CI's time recorded
+     - partly done: the whole runs of the second base and of the ECO each give a verdict line (``r25_second_base``, ``r26_eco1_second_base``), the release now runs the cluster's and the ECO's sign-off side by side, and the ECO's plan no longer stops a run late. CI still runs the ECO's bench checks after both levels': three whole runs of the cluster's size side by side reached 48 GB of the machine's 47 and the kernel stopped runs four times, and CI's three bench runs at once were not measured, so the order that passed in 1,759 s stays. CI's time was not measured for these commits. Open

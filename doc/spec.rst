@@ -427,6 +427,7 @@ The derivative is 10.9% smaller than release 1.0 at both levels. Its floorplan:
 * Pins. All 688 signal pins stay on the slice's north edge, the spine edge, on M5 at a 0.144 um pitch (0.192 um at release 1.0), from x = 4.140 to 106.524 um: the command bus and status from 4.140 to 36.396 um, random bits from 37.116 to 37.404, clock, reset and scan from 38.124 to 40.140, the exchange input from 40.860 to 60.156 and output from 60.876 to 81.468, records from 82.188 to 100.908 and colors from 101.628 to 106.524. The cluster's pins stay on their edges at a 0.64 um spacing.
 * Spine. The spine stays 72 um high: its rows are 15.0% full, and its height comes from the 1.6:1 aspect with the slices and from the routes beside the keep-out (M4 70.9%, M6 66.5% in the route check, run ``r20_derivative_trial``).
 * Keep-out. The monitor's keep-out is the box from (193.104, 198.720) to (213.138, 218.700) um, a third of the way in from the west edge in the north half of the spine.
+* Rail cut. The power grid cuts the M1 and M2 rails, and its straps up to M7, over the keep-out and a 1 um margin taken out to the site grid in x and to the middle of a row in y: the box from (192.078, 197.505) to (214.164, 219.915) um. From release 1.2's second base on, the rows stop at the same box, one rectangle for both: the 84 rows from y = 197.37 to 219.78 um end at x = 192.078 um and start again at 214.164 um, so no cell stands on a row whose rails are cut. The cluster's floorplan check and ``make row-rails`` (both levels' final layouts) fail when a row site lies where a rail along its row is cut. Releases 1.1 and 1.2's first base split only the rows that touch the keep-out, at its own edges.
 * Bumps. 84 bumps at a 50 um pitch, 42 of VDD and 42 of VSS in a checkerboard centred on the keep-out, none above it: 12 columns with centre lines from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. ``signoff/gce_cluster.derivative.bumps.toml`` lists their feed points. The strips along the north and east edges are 47.8 and 31.2 um wide (59 and 52 um at release 1.0), and the north-east corner is 57 um from the nearest bump and 92 um from the nearest VDD bump (122 um at release 1.0).
 
 * IR. The grid is release 1.0's, unchanged. On the workload (run ``r21_derivative_signoff``) the slice drops 0.523% on VDD and 0.519% on VSS (share 0.6%), the cluster 0.876% and 0.718% (share 1.2%), and the worst clock cell 1.304% on VDD and 1.226% on VSS over both levels (limit 1.6%; 1.356% and 1.218% at release 1.0). The plan's estimate of about 1.53%, scaled from release 1.0 by current density, did not come true because the bump array moved with the keep-out: the cluster's worst drop at a slice fell from 6.24 to 5.52 mV, its north-east corner now being 92 um from the nearest VDD bump in place of 122 um. No grid change was needed, so none was made. At 1.25 times the power the static drops scale by 1.25: 1.63% and 1.53% at the clock cells (limit 2%), 1.75% and 1.55% over both levels (limit 3%).
@@ -436,12 +437,12 @@ Spare cells
 
 From release 1.2 on, both levels carry spare cells in their base layers, so that a later change can be made on the metal and via layers alone. They are not in the RTL, which stays as frozen at a6624fd. A flow step places them after global placement and ahead of the clock tree, so the trees, routes and timing of the base are closed with them in place. The make setting ``SPARES`` turns the step on, and it is on by default from release 1.2.
 
-A group holds, side by side in one row, two NAND2x1, two NOR2x1, two INVx2, an AOI21x1, an OAI21x1, an XOR2x1, a BUFx2, a TIEHIx1 and a TIELOx1, a scan flip-flop SDFHx1 and a clock gate ICGx1, all low Vt, 14 cells and 1.662 um2 in 6.16 um of row. The tie cells hold every input: the NAND, AOI and XOR inputs high, the NOR, OAI, inverter and buffer inputs low, so that a NAND can serve as an inverter with one input rewired and a NOR likewise. The flip-flop's and the clock gate's clock pins are held low, off every tree, and their other inputs low. Outputs are open. Gates and ties are dont_touch against the repairs; the flip-flop and the clock gate are not, since the tree builder stops on a dont_touch register. Every spare's name starts with ``spare_`` and its group's number (``spare_g007_nand20``), and the constraint checks of the flow, the chain rule, the SLVT share and every cell count of this document leave that prefix out. An ECO that clocks a spare flip-flop or clock gate hangs it on a leaf of its domain's tree, lists it under the frozen clock tree's exceptions with its reason, and states any chain that it relinks.
+A group holds, side by side in one row, two NAND2x1, two NOR2x1, two INVx2, an AOI21x1, an OAI21x1, an XOR2x1, a BUFx2, a TIEHIx1 and a TIELOx1, a scan flip-flop SDFHx1 and a clock gate ICGx1, all low Vt, 14 cells and 1.662 um2 in 6.16 um of row. The tie cells hold every input: the NAND, AOI and XOR inputs high, the NOR, OAI, inverter and buffer inputs low, so that a NAND can serve as an inverter with one input rewired and a NOR likewise. Every input is on one of the group's two tie nets, the flip-flop's and the clock gate's clock pins included, which the kit's LEF marks USE CLOCK rather than SIGNAL: those clock pins and the cells' other inputs are held low, off every tree, and the timer holds the clock pins at a constant 0, so that neither the sign-off command nor the flow's own constraint checks, which pass over a register clock pin only where the timer holds it constant, need any entry for them. Outputs are open. Gates and ties are dont_touch against the repairs; the flip-flop and the clock gate are not, since the tree builder stops on a dont_touch register. Every spare's name starts with ``spare_`` and its group's number (``spare_g007_nand20``), and the chain rule, the SLVT share and every cell count of this document leave that prefix out; no check passes a spare by its name alone. An ECO that clocks a spare flip-flop or clock gate hangs it on a leaf of its domain's tree, lists it under the frozen clock tree's exceptions with its reason, and states any chain that it relinks.
 
 The groups sit on a grid over each level's rows, half a pitch in from the core's lower left corner. A row segment that no grid column crosses, such as a bank's pin channel, takes one group at its middle on each grid row.
 
 * Slice. The grid pitch is 12.96 x 12.96 um over the band between the bank pairs, the region above the banks and the banks' pin channels. The engine band is an exclusive region, so its 16 groups join the engines' group, and the band is sized for both at 60%: 89.96 x 29.70 um (29.16 um without spares). Global placement runs at 0.98 times the outline's density (0.539), which leaves the groups their 2% of room.
-* Top. The grid pitch is 20.304 x 10.8 um over the spine's rows, the AHB-Lite block at the middle of its south side included: three rows of 30 groups at y = 167.4, 178.2 and 189.0 um. The rows split at the keep-out (y = 198.45 to 218.70 um) and at the pin edges hold no group, nor do the rows within half a pitch of them, where the top's global route is tightest (116% of what the detailed router can fill, just north of the keep-out). The top has no rows in its channels.
+* Top. The grid pitch is 20.304 x 10.8 um over the spine's rows, the AHB-Lite block at the middle of its south side included: three rows of 30 groups at y = 167.4, 178.2 and 189.0 um. The rows split at the rail cut (y = 197.37 to 219.78 um) and at the pin edges hold no group, nor do the rows within half a pitch of them, where the top's global route is tightest (117% of what the detailed router can fill, just north-east of the keep-out). The top has no rows in its channels.
 
 .. list-table:: Spare cells by level
    :header-rows: 1
@@ -489,9 +490,9 @@ The groups sit on a grid over each level's rows, half a pitch in from the core's
      - 90
      - 47.0
 
-The spares take 142.9 um2 in the slice, 2.1% of its 6,738.5 um2 of other cells, and 149.6 um2 at the top, 2.0% of 7,423.5 um2. The largest distance is the Manhattan distance from a logic cell's centre to the centre of its nearest group, over every cell but taps, fillers, macros and spares, measured on the final layout (run ``r23_spare_base``): 17.9 um in the slice (a wire-table flip-flop at the west edge above the west banks) and 46.5 um at the top (a flip-flop beside the spine's north pin edge, above the keep-out's rows). The own script ``scripts/check_spares.py`` (``make spares``) reads each level's final DEF and fails when a group count, a count by type or the largest distance is off this table; it fails on the slice with the engine band's groups removed and on the top with the groups of its middle, the AHB-Lite block's, removed (``make spares-fault``).
+The spares take 142.9 um2 in the slice, 2.2% of its 6,639.5 um2 of other cells, and 149.6 um2 at the top, 2.0% of 7,383.2 um2 (run ``r25_second_base``). The largest distance is the Manhattan distance from a logic cell's centre to the centre of its nearest group, over every cell but taps, fillers, macros and spares, measured on the final layout: 18.0 um in the slice (a wire-table flip-flop at the west edge above the west banks, at the stated figure to the check's tenth of a micron) and 45.9 um at the top (a flip-flop beside the spine's north pin edge at x = 305.9 um), run ``r25_second_base``; the first spare base read 17.9 and 46.5 um (``r23_spare_base``). The own script ``scripts/check_spares.py`` (``make spares``) reads each level's final DEF and fails when a group count, a count by type or the largest distance is off this table, when an input of a spare, its clock pin included, is off its group's tie nets, or when the output of a spare other than a tie cell is connected; on the ECO's layout the spares that its plan names are passed over (``make spares-eco``). It fails on the slice with the engine band's groups removed, on the top with the groups of its middle, the AHB-Lite block's, removed, and at each level on a copy with one spare flip-flop's clock pin cut off its tie net (``make spares-fault``).
 
-The top synthesizes to 29,813 cells of its own before the spares go in (29,764 at release 1.0), against 32,000 planned, and the spares add 1,260 placed cells, which stand apart from that count. Counted together they would be 31,073, so the top's room below its planned count (design review, N3) is 2.9% with the spares and 6.8% without.
+The top synthesizes to 29,755 cells of its own before the spares go in (29,813 on the first spare base and 29,764 at release 1.0, each on its own slice views), against 32,000 planned, and the spares add 1,260 placed cells, which stand apart from that count. Counted together they would be 31,015, so the top's room below its planned count (design review, N3) is 3.1% with the spares and 7.0% without.
 
 After detailed routing the slice's mend stage swaps low-Vt cells on functional paths under 10 ps at the slow corner for their super-low-Vt twins, which have the same outline and pins, so every route stands. On the base with spares it swapped 7 cells and took the worst functional path from -5.9 ps to +11.4 ps.
 

@@ -256,3 +256,33 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 7,423.5 (the base's)
+   * - ``r25_second_base``
+     - both
+     - e4b44f2 (layouts), 1c59b2c and 6b8be68 (runs)
+     - release 1.2's second base: spare clock pins tied, the top's rows stopped at the rail cut, strap pairs at the slice's bank row ends; whole sign-off with --record: SIGNOFF PASS at both levels, nothing pending
+     - +21.6 and +88.1
+     - 0
+     - +10.8 and +9.1
+     - 0
+     - 0
+     - 6,639.5 and 7,383.2 (spares apart; 142.9 and 149.6 in spares)
+   * - ``r26_eco1_second_base``
+     - cluster
+     - 7b9b8c1
+     - ECO 1 on the second base: three spares of one group rewired on M1 to M6, 10 nets rerouted, no cell added, removed, moved or resized; whole sign-off with --record: SIGNOFF PASS gce_cluster_eco, 30 passed
+     - +88.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,383.2 (the base's)
+   * - ``r27_release_1_2_attempt``
+     - both
+     - 6b8be68
+     - make release on a fresh clone: layouts built and the slice's release-form run passed (29 passed); stopped for memory ten minutes into the cluster's and the ECO's runs
+     - +21.6 (slice)
+     - 0
+     - +10.8 (slice)
+     - 0
+     - 0
+     - 

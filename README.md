@@ -6,7 +6,7 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed cluster of release 1.1: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps of both levels at the power-virus load are `runs/ir_*_1_1.png`. Release 1.0's pictures keep their names without the suffix.
 
-Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster; it is **not signed off**: the sign-off command counts the spare flip-flops, whose clocks are held low by design, as unclocked registers (a fault of the command, listed as open), and the cluster's static IR misses its share at one clock buffer above the monitor's keep-out (see [Release 1.2](#release-12)). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
+Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. Its second base, with every spare input tied and the top's rows stopped at the power grid's rail cut, and ECO 1 on it are signed off whole: SIGNOFF PASS at the slice, the cluster and the cluster with ECO 1, nothing pending, with the IR limits met under the power-virus load (runs `r25_second_base`, `r26_eco1_second_base`). Its release run, `make release` on a fresh clone, passed the slice and was stopped for memory before the cluster and the ECO were done, so release 1.2 is **not released** yet (see [Release 1.2](#release-12)). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
 
 ## Targets
 
@@ -42,50 +42,52 @@ The figures below are release 1.1's, the last signed-off release: the layouts of
 
 ## Release 1.2
 
-Release 1.2 puts spare cells into the base of both levels and carries one change order, ECO 1, through the routed cluster as a metal-only ECO. The RTL stays as frozen at a6624fd, and the outline, floorplan, pins, bumps and grid are release 1.1's.
+Release 1.2 puts spare cells into the base of both levels and carries one change order, ECO 1, through the routed cluster as a metal-only ECO. The RTL stays as frozen at a6624fd, and the outline, pins and bumps are release 1.1's.
 
-* Spares. A flow step places spare groups after global placement and ahead of the clock tree (`SPARES=on`, the default from release 1.2). A group holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, with a tie-high and a tie-low cell holding every input; the flip-flop's and the clock gate's clocks are held low, off every tree. The slice has 86 groups on a 12.96 um grid (16 in the engine band, which grows from 29.16 to 29.70 um to hold them), the top 90 groups on a 20.304 x 10.8 um grid over the spine's rows. The specification (Spare cells) gives the counts by type and the largest distance from a logic cell to its nearest group, and `make spares` holds each level's final DEF to them. After routing, the slice's new mend stage swaps low-Vt cells on functional paths under 10 ps for their super-low-Vt twins, which keeps every route.
-* ECO 1. A read of `OFFSET_0` to `OFFSET_3` returns zero, bit 0 of `OFFSET_0` and a read in the cycle behind a write included (`doc/interface.rst`). The RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy (`make eco-source`); the layout change is `make final-eco`, which rewires five spares in two groups on M1 to M6 and their vias, with no cell added, removed, moved or resized, and `signoff/gce_cluster_eco.toml` signs it off with a frozen table on the base.
+* Spares. A flow step places spare groups after global placement and ahead of the clock tree (`SPARES=on`, the default from release 1.2). A group holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, with a tie-high and a tie-low cell. Every input is on the group's tie nets, the flip-flop's and the clock gate's clock pins included, which the timer then holds at a constant 0. The slice has 86 groups on a 12.96 um grid (16 in the engine band, which grows from 29.16 to 29.70 um to hold them), the top 90 groups on a 20.304 x 10.8 um grid over the spine's rows. The specification (Spare cells) gives the counts by type and the largest distance from a logic cell to its nearest group, and `make spares` holds each level's final DEF to them and to the tie rule.
+* Rail cut. The top's rows stop where the power grid cuts their rails: one rectangle, the keep-out and a 1 um margin, gives both cuts, and the cluster's floorplan check and `make row-rails` fail when a row site stands where its rails are cut.
+* Slice grid. A VSS and VDD strap pair stands just inside each slice row end beside a bank, where the 5.4 um strap pitch left up to 5 um of rail beyond the last strap.
+* ECO 1. A read of `OFFSET_0` to `OFFSET_3` returns zero, bit 0 of `OFFSET_0` and a read in the cycle behind a write included (`doc/interface.rst`). The RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy (`make eco-source`); the layout change is `make final-eco`, which rewires three spares of one group on M1 to M6 and their vias, with no cell added, removed, moved or resized, and `signoff/gce_cluster_eco.toml` signs it off with a frozen table on the base.
 
-Release 1.2 is **not signed off**. Its layouts were built on commits db6f327 to d6dcd94 and signed off whole with `--record` (runs `r23_spare_base` and `r24_eco1`):
+Release 1.2 is **not released**: its second base and ECO 1 are signed off whole, and the release run has not passed on them. The layouts were built on a fresh clone of commit e4b44f2 (the ECO's plan at 7b9b8c1) with an empty build folder, and each configuration was signed off whole with `--record` on that clone (runs `r25_second_base` and `r26_eco1_second_base`):
 
-    SIGNOFF OPEN gce_slice (not signed off): 27 passed; open: constrained
-    SIGNOFF FAIL gce_cluster (not signed off): 26 passed; failed: ir; open: constrained, levels
+    SIGNOFF PASS gce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gce_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS gce_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The ECO's whole run (`gce_cluster_eco`) passed its frozen, equivalence, RTL, bench, coverage, slack, power, routing and LVS checks, stood open on the constraint check and failed IR as the base does; its DRC, mutants, gate-level simulation, goals and record checks had not ended when the records were written (`r24_eco1`).
+A release run on a fresh clone of 6b8be68 (`r27_release_1_2_attempt`) built every layout and passed the slice in the command's release form, `SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with its record check 22 of 22; it was stopped ten minutes into the cluster's and the ECO's runs, when the machine ran out of memory with the record runs beside it. The release run, alone on the machine after the record rows of all three configurations are committed, is the next step.
 
-* The sign-off command counts every spare flip-flop, whose clock pin a tie-low cell holds low by design, as a register clock pin without a clock (constraint check, 86 in the slice and 90 at the top), and has no listing for such registers, while its notes say that spare flip-flops need no entry. That item stands open in `signoff/pending` as a fault of the command (`tool:`), and the flow's own constraint check, which fails on any register without a clock other than the spares, stands in.
-* The top's static IR misses its 1.2% share: 2.36% on VDD and 2.54% on VSS at one clock-trunk buffer just north of the monitor's keep-out, where the power grid cuts the rails of two rows that the floorplan leaves whole. Release 1.1's layout had no cell there. The fix, splitting those rows too, needs a new base, and the miss stands in `signoff/pending` with its figures.
-* `make release` was not run for release 1.2: with those items open the command's release form cannot pass.
+* The first spare base's two faults are closed in the design (design review F1 to F4): every spare input, its clock pin included, is on its group's tie net, so `signoff/pending` is empty and no configuration names a spare; and the top's rows stop at the rail cut, which took the cluster's static IR from 2.36% and 2.54% to 0.794%, 0.720% against its 1.2% share.
+* The first whole run of the second base failed the slice's 0.6% IR share (0.601% and 0.661%) at the hold buffers by bank 2's pin edge; the strap pairs at the banks' row ends took it to 0.407% and 0.342%.
 
-| Figure | Release 1.1 (`r22_release_1_1`) | Release 1.2 base (`r23_spare_base`) | Release 1.2 with ECO 1 (`r24_eco1`) |
-|---|---|---|---|
-| Die area, slice and cluster | 21,065.7 and 232,467.8 um2 | the same | the same |
-| Spare groups, cells and area, slice | none | 86 groups, 1,204 cells, 142.9 um2 (2.1%) | the base's |
-| Spare groups, cells and area, top | none | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 5 spares in use |
-| Largest distance to a spare group, slice and top | | 17.9 and 46.5 um | the base's |
-| Cells as placed, spares apart (slice, top's own) | 42,847, 52,247 | 44,590, 52,685 | the base's |
-| Setup at SS, slice and cluster | +20.2 ps, +86.8 ps | +15.2 ps, +105.2 ps | slack check passed (36 of 36); +40.8 ps in the flow, on the rewired fabric-clock path |
-| Hold at FF, slice and cluster | +10.5 ps, +8.4 ps | +10.6 ps, +7.0 ps | slack check passed; +8.8 ps in the flow |
-| IR, slice, VDD and VSS (share 0.6%) | 0.523%, 0.519% | 0.573%, 0.457% | the base's |
-| IR, cluster, VDD and VSS (share 1.2%) | 0.876%, 0.718% | 2.361%, 2.537%, missed | the base's, missed (2.361%, 2.537%) |
-| Power at the workload, slice and cluster | 34.0 mW, 290.5 mW | 34.36 mW, 293.3 mW | power check passed |
-| Flat timing, setup at SS and hold at FF | +57.2 ps, +8.3 ps | +69.1 ps, +8.8 ps | +38.4 ps, +8.8 ps |
-| Skew at SS across the hierarchy | 44.6 ps | 29.9 ps | 29.9 ps |
-| IR at the clock cells, VDD and VSS (limit 1.6%) | 1.304%, 1.226% | 2.361%, 2.537% at the cluster's own buffer above the keep-out, missed; 1.370%, 1.180% at the slices' | the base's, missed |
-| AND gates a thousand cycles | 111.1 | 111.1 | 111.1 |
-| ECO: cells added, removed, moved, resized | | | 0, 0, 0, 0 |
-| ECO: nets rerouted, layers changed | | | 17 nets; M1 to M6 and V1 to V5 (11 masks), M7 to M9 frozen |
+| Figure | Release 1.1 (`r22_release_1_1`) | First spare base (`r23_spare_base`) | Second base (`r25_second_base`) | Second base with ECO 1 (`r26_eco1_second_base`) |
+|---|---|---|---|---|
+| Die area, slice and cluster | 21,065.7 and 232,467.8 um2 | the same | the same | the same |
+| Spare groups, cells and area, slice | none | 86 groups, 1,204 cells, 142.9 um2 (2.1%) | 86 groups, 1,204 cells, 142.9 um2 (2.2%) | the base's |
+| Spare groups, cells and area, top | none | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 3 spares in use |
+| Largest distance to a spare group, slice and top (stated 18.0 and 47.0 um) | | 17.9 and 46.5 um | 18.0 and 45.9 um | the base's |
+| Cells as placed, spares apart (slice, top's own) | 42,847, 52,247 | 44,590, 52,685 | 43,156, 52,052 | the base's |
+| Setup at SS, slice and cluster | +20.2 ps, +86.8 ps | +15.2 ps, +105.2 ps | +21.6 ps, +88.1 ps | +88.1 ps (the cluster) |
+| Hold at FF, slice and cluster | +10.5 ps, +8.4 ps | +10.6 ps, +7.0 ps | +10.8 ps, +9.1 ps | +9.1 ps (the cluster) |
+| IR, slice, VDD and VSS (share 0.6%) | 0.523%, 0.519% | 0.573%, 0.457% | 0.407%, 0.342% | the base's |
+| IR, cluster, VDD and VSS (share 1.2%) | 0.876%, 0.718% | 2.361%, 2.537%, missed | 0.794%, 0.720% | 0.794%, 0.720% |
+| IR at the clock cells over both levels, VDD and VSS (limit 1.6%) | 1.304%, 1.226% | 2.361%, 2.537% at the cluster's buffer above the keep-out, missed | 1.201%, 1.062% | 1.201%, 1.062% |
+| Power at the workload, slice and cluster | 34.0 mW, 290.5 mW | 34.36 mW, 293.3 mW | 34.23 mW, 293.0 mW | 293.0 mW (the cluster) |
+| Flat timing, setup at SS and hold at FF | +57.2 ps, +8.3 ps | +69.1 ps, +8.8 ps | +56.7 ps, +9.3 ps | +56.7 ps, +9.3 ps |
+| Skew at SS across the hierarchy | 44.6 ps | 29.9 ps | 30.7 ps | 30.7 ps |
+| AND gates a thousand cycles | 111.1 | 111.1 | 111.1 | 111.1 |
+| ECO: cells added, removed, moved, resized | | | | 0, 0, 0, 0 |
+| ECO: nets rerouted, layers changed | | | | 10 nets; M1 to M6 and V1 to V5 (11 masks), M7 to M9 frozen |
 
-Closed in release 1.2: the spare groups in the base of both levels, placed, counted and held by the own spare check; the slice's mend stage; ECO 1 as patches on a copy of the RTL and bench, with a new bench test that fails on the base's RTL and passes on the ECO's; the metal-only ECO flow on the routed cluster (plan simulated against the change order, held-net route and splice, frozen base layers M7 to M9, cells and places unchanged); the hand-off flow from the slice's base and the ECO's cluster, with each level's spare list; design review E1 to E8.
+Closed in release 1.2's second base: design review F1 to F4 (spare clock pins tied, no spare named in any configuration or pending row, the flow's constraint check passing over constant clock pins alone, the rows stopped at the rail cut), each with its fault case; the slice's strap pairs at the banks' row ends; the whole sign-off of both levels and of the ECO with `--record`; the own checks of both layouts, the scan flush of both levels and the reset from X included.
 
 Open in release 1.2, each with its reason:
 
-* The constraint check's spare flip-flops (above), a fault of the command.
-* The top's IR at the row above the keep-out (above), the next fix.
-* The release run, not made, since the command's release form cannot pass with those items open.
-* The top's largest distance from a logic cell to a spare group is 46.5 um, at the spine's north pin edge: the rows split at the keep-out and the rows within half a pitch of them, where the top's global route is tightest, hold no group.
-* Release 1.1's open items below stand.
+* The release run. Its slice part passed in the release form (`r27_release_1_2_attempt`); its cluster and ECO parts were stopped for memory, and its own checks and hand-off did not run. It is the next step, alone on the machine.
+* CI's ECO bench checks still run after both levels' (design review F5): three cluster-sized runs at once ran the machine out of memory here, and CI's three bench runs at once were not measured, so CI keeps the order that passed in 1,759 s. CI's time was not measured on these commits.
+* The slice's largest distance to a spare group is 18.0 um against the stated 18.0 um, at the check's tenth of a micron; the top's is 45.9 um, beside the spine's north pin edge.
+* In the slice, the row cut around each bank (the taps' halo in the floorplan) and the grid's rail cut (the banks' macro grid halo) are the same 1 um written in two scripts, not one rectangle as at the top; `make row-rails` holds them together.
+* Release 1.1's open items stand.
 
 Release 1.1 stays rebuildable from its commit d2e466d (tag `v1.1`), which has no spares: check it out and run `make release THREADS=8` with an empty `build/`.
 
@@ -167,11 +169,11 @@ To rebuild release 1.0's hand-off from the committed files, check out commit 5e8
 
 ## Status
 
-Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2's spare cells in both levels' bases and ECO 1 on the routed cluster are built and signed off whole, with the items below open (`r23_spare_base`, `r24_eco1`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2's second base, with spare cells in both levels, and ECO 1 on its routed cluster are built and signed off whole, SIGNOFF PASS at all three configurations with nothing pending (`r25_second_base`, `r26_eco1_second_base`); its release run is open (`r27_release_1_2_attempt`).
 
 Open, and written down where they belong:
 
-* Release 1.2 is not signed off: the sign-off command counts the spare flip-flops as registers without a clock and has no listing for them (`signoff/pending`, a fault of the command, with the flow's own constraint check standing in), and the cluster's static IR misses its 1.2% share at a clock buffer in a row above the keep-out whose rails the grid cuts (`signoff/pending`, with the fix). Its release run was not made.
+* Release 1.2 is not released: its release run passed the slice and was stopped for memory before the cluster and the ECO (`r27_release_1_2_attempt`); it is the next step. CI keeps the ECO's bench checks after both levels' (design review F5).
 * The cluster holds 395,023 cells as placed in release 1.1 (388,600 in release 1.0) against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
 * Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
 * Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
@@ -182,9 +184,9 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps. A clean clone of commit 1ae88b6 with an empty home folder passed in 32.2 minutes (1,930 s), beside the ECO's sign-off run on 4 cores; the ECO's bench checks, added in release 1.2, take it past the 20 minutes aimed at (14.0 minutes for release 1.1, `r22_release_1_1`).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps. A clean clone of commit 1ae88b6 with an empty home folder passed in 32.2 minutes (1,930 s), beside the ECO's sign-off run on 4 cores, and the landing of ecd546c passed in 1,759 s; the ECO's bench checks, added in release 1.2 and run after both levels', take it past the 20 minutes aimed at (14.0 minutes for release 1.1, `r22_release_1_1`). CI's time on the commits of the second base was not measured here. The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
 
-Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` (the spare check), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (what `make signoff` runs, with the sign-off command's release bars, then `make handoff` and `make handoff-faults` on the same build; 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.1's took 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml`, `signoff/gce_cluster.toml` and `signoff/gce_cluster_eco.toml` (the cluster with ECO 1), with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
