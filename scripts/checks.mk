@@ -344,3 +344,28 @@ reset-x-fault:
 	  $(CELL_MODELS) --netlist $(SIM_FAULTS)/reset/slice_hold.v -o $(SIM_FAULTS)/reset/slice_cells.v && \
 	  $(call reset_run,$(SIM_FAULTS)/reset/slice.log,$(SIM_FAULTS)/reset/slice_cells.v $(SIM_FAULTS)/reset/slice_hold.v \
 	    scripts/reset/slice_bench.sv),unknown control output)
+
+# ---------------------------------------------------------------------------------------------------------------
+# Power breakdown of both levels from the sign-off runs' power reports
+# ---------------------------------------------------------------------------------------------------------------
+# Writes POWER_TABLE (reStructuredText, generated); fails when a report or figure is missing, a line does not parse,
+# or the table's sums miss the report's totals by kind and group
+POWER_TABLE ?= $(LAYOUT_CHECKS)/power_breakdown.rst
+POWER_SLICE_RUN ?= $(BUILD)/signoff/gce_slice
+POWER_CLUSTER_RUN ?= $(BUILD)/signoff/gce_cluster
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --macro fakeram_256x128 --slices 8 \
+  --limits signoff/gce_slice.limits.toml
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	@mkdir -p $(dir $(POWER_TABLE))
+	$(POWER_BREAKDOWN) --run gce_slice=$(POWER_SLICE_RUN) --run gce_cluster=$(POWER_CLUSTER_RUN) --out $(POWER_TABLE)
+
+# Drop the slice's BUFx8 cells from a copy of its power table: the clock network and the kinds then miss the report
+power-breakdown-fault:
+	$(call plant_fault,power-breakdown,rm -rf $(LAYOUT_FAULTS)/power_slice && mkdir -p $(LAYOUT_FAULTS)/power_slice/power && \
+	  cp $(POWER_SLICE_RUN)/report.json $(LAYOUT_FAULTS)/power_slice/ && \
+	  cp $(POWER_SLICE_RUN)/power/clocks.log $(LAYOUT_FAULTS)/power_slice/power/ && \
+	  grep -q 'BUFx8_ASAP7' $(POWER_SLICE_RUN)/power/instances.tsv && \
+	  grep -v 'BUFx8_ASAP7' $(POWER_SLICE_RUN)/power/instances.tsv > $(LAYOUT_FAULTS)/power_slice/power/instances.tsv)
+	$(call expect_fault,power-breakdown,$(POWER_BREAKDOWN) --run gce_slice=$(LAYOUT_FAULTS)/power_slice \
+	  --out $(LAYOUT_FAULTS)/power_breakdown.rst,the report gives)
