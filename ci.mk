@@ -48,33 +48,36 @@ ci-units:
 
 # The sign-off command's lock, design, bench, mutants and coverage checks at each level, then on the cluster with
 # ECO 1, whose configuration takes the patched copy of the RTL and bench
-# The two levels run side by side, which peaked at 30 GB of memory together; the ECO's run follows alone. Each run's
-# lines carry its name, and the step fails unless every run leaves an exit status of 0.
+# Two lanes, so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the
+# other. Each bench run peaked at about 15 GB, and two side by side at 30 GB of the machine's 47 with the layout
+# steps beside them; three at once would leave no room. Each run's lines carry its name, and the step fails unless
+# every run leaves an exit status of 0.
 CI_BENCH_CHECKS = lock,design,bench,mutants,coverage
-CI_BENCH_LEVELS = cluster slice
+CI_BENCH_RUNS = cluster slice eco
+comma := ,
+CI_BENCH_LANES = cluster slice,eco
+
+# $(1) run name: cluster, slice or eco; writes $(CI_OUT)/ci_NAME_bench.status
+define ci_bench_run
+config=signoff/gce_$$( [ $(1) = eco ] && echo cluster_eco || echo $(1) ).toml; \
+vars=$$( [ $(1) = slice ] || echo "-D outline=$(OUTLINE)" ); \
+echo "signoff run $$config $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$(1)_bench"; \
+( signoff run $$config $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$(1)_bench 2>&1; \
+  echo $$? > $(CI_OUT)/ci_$(1)_bench.status ) | sed -u "s/^/$(1): /"
+endef
 
 ci-bench: sram-view
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory eco-source
-	@for level in $(CI_BENCH_LEVELS); do \
-	  rm -f $(CI_OUT)/ci_$${level}_bench.status; \
-	  vars=$$( [ $$level = cluster ] && echo "-D outline=$(OUTLINE)" ); \
-	  echo "signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench"; \
-	  ( signoff run signoff/gce_$$level.toml $$vars --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_$${level}_bench 2>&1; \
-	    echo $$? > $(CI_OUT)/ci_$${level}_bench.status ) | sed -u "s/^/$$level: /" & \
-	done; \
+	@rm -f $(foreach run,$(CI_BENCH_RUNS),$(CI_OUT)/ci_$(run)_bench.status)
+	@$(foreach lane,$(CI_BENCH_LANES),( $(foreach run,$(subst $(comma), ,$(lane)),$(call ci_bench_run,$(run)); ) ) & ) \
 	wait; \
 	status=0; \
-	for level in $(CI_BENCH_LEVELS); do \
-	  result=$$(cat $(CI_OUT)/ci_$${level}_bench.status 2>/dev/null); \
-	  echo "ci-bench: $$level exit status $${result:-missing}"; \
+	for run in $(CI_BENCH_RUNS); do \
+	  result=$$(cat $(CI_OUT)/ci_$${run}_bench.status 2>/dev/null); \
+	  echo "ci-bench: $$run exit status $${result:-missing}"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
-	echo "signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench"; \
-	( signoff run signoff/gce_cluster_eco.toml -D outline=$(OUTLINE) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_bench \
-	  2>&1; echo $$? > $(CI_OUT)/ci_eco_bench.status ) | sed -u "s/^/eco: /"; \
-	result=$$(cat $(CI_OUT)/ci_eco_bench.status 2>/dev/null); \
-	echo "ci-bench: eco exit status $$result"; [ "$$result" = 0 ] || status=1; \
 	exit $$status
 
 # Early sign-off of each level's constraints and taps on its placed DEF; the cluster reads every corner's slice view
