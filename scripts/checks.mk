@@ -348,17 +348,20 @@ reset-x-fault:
 # ---------------------------------------------------------------------------------------------------------------
 # Power breakdown of both levels from the sign-off runs' power reports
 # ---------------------------------------------------------------------------------------------------------------
+# The slice, the base cluster and the cluster with ECO 1, which is the one handed off.
 # Writes POWER_TABLE (reStructuredText, generated); fails when a report or figure is missing, a line does not parse,
 # or the table's sums miss the report's totals by kind and group
 POWER_TABLE ?= $(LAYOUT_CHECKS)/power_breakdown.rst
 POWER_SLICE_RUN ?= $(BUILD)/signoff/gce_slice
 POWER_CLUSTER_RUN ?= $(BUILD)/signoff/gce_cluster
+POWER_ECO_RUN ?= $(BUILD)/signoff/gce_cluster_eco
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --macro fakeram_256x128 --slices 8 \
   --limits signoff/gce_slice.limits.toml
 .PHONY: power-breakdown power-breakdown-fault
 power-breakdown:
 	@mkdir -p $(dir $(POWER_TABLE))
-	$(POWER_BREAKDOWN) --run gce_slice=$(POWER_SLICE_RUN) --run gce_cluster=$(POWER_CLUSTER_RUN) --out $(POWER_TABLE)
+	$(POWER_BREAKDOWN) --run gce_slice=$(POWER_SLICE_RUN) --run gce_cluster=$(POWER_CLUSTER_RUN) \
+	  --run gce_cluster_eco=$(POWER_ECO_RUN) --out $(POWER_TABLE)
 
 # Drop the slice's BUFx8 cells from a copy of its power table: the clock network and the kinds then miss the report
 power-breakdown-fault:
