@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. A review of the plan for release 1.2, the spare cells in the base of both levels and ECO 1, by reading alone against the requirements, the released RTL of the AHB-Lite block, the floorplan, placement and check scripts, the release 1.1 record and the sign-off command's notes, with no flow run, added E1 to E5, all serious, and three minor points, the rows E6 to E8. A review of the first base with spares, by reading the landed records of that base and of ECO 1 (runs ``r23_spare_base`` and ``r24_eco1``), the spare step of the flow, the three sign-off configurations, the pending list, the sign-off command's constraint and structure checks and the kit's cell views, with the timer tried on a two-flip-flop netlist and no flow run, added F1 to F5, four of them serious. Rows R1 to 3.9 give the state at two engines, and rows L1 to F5 the state at one engine, the design as built (release 1.1 from D1 on, release 1.2 from E1 on, its second base from F1 on).
+The plan was reviewed against the requirements before design work, by reading alone, in three passes: ordinary traffic, limits and mode changes, and the budgets. A second review of the plan added cases 2.1 to 2.5, and a review of the changed specification, by a reviewer with no part in it, added cases 3.1 to 3.9. A reading of the first signed-off layout, at two engines, added cases L1 to L6, and a review of the specification as changed for one engine, again by a reviewer with no part in it, added cases 4.1 to 4.8. A reading of the one-engine sign-off, of the README, the constraints, the run records, the routed pictures and the IR maps, with no flow run, found no serious fault and added points N1 to N4 for release 1.0. A review of the plan for the derivative outline of release 1.1, by reading alone against the requirements, the released floorplan scripts, the release record and the locked limits, with no flow run, added D1 to D3, two of them serious. Each row gives the failing case, its severity, the fix and the test or run that covers it. The last column says whether that test has run on the design and what it showed. A review of the plan for release 1.2, the spare cells in the base of both levels and ECO 1, by reading alone against the requirements, the released RTL of the AHB-Lite block, the floorplan, placement and check scripts, the release 1.1 record and the sign-off command's notes, with no flow run, added E1 to E5, all serious, and three minor points, the rows E6 to E8. A review of the first base with spares, by reading the landed records of that base and of ECO 1 (runs ``r23_spare_base`` and ``r24_eco1``), the spare step of the flow, the three sign-off configurations, the pending list, the sign-off command's constraint and structure checks and the kit's cell views, with the timer tried on a two-flip-flop netlist and no flow run, added F1 to F5, four of them serious. A review of the second base with spares, by reading the landed records of that base, of ECO 1 on it and of the stopped release run (``r25_second_base`` to ``r27_release_1_2_attempt``), the spare step, both levels' constraint checks, the three sign-off configurations, the pending list and the spare picture, with no flow run, found F1 to F4 closed and added two minor points for the next base, G1 and G2. Rows R1 to 3.9 give the state at two engines, and rows L1 to G2 the state at one engine, the design as built (release 1.1 from D1 on, release 1.2 from E1 on, its second base from F1 on).
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +367,15 @@ The plan was reviewed against the requirements before design work, by reading al
      - The long runs start early and side by side at pinned cores; CI runs the ECO's bench checks beside the levels' (``CI_BENCH_JOBS``), and ``make release`` runs the cluster's and the ECO's sign-off side by side.
      - the run records of the new base and the ECO each give a whole verdict line; CI's time recorded
      - partly done: the whole runs of the second base and of the ECO each give a verdict line (``r25_second_base``, ``r26_eco1_second_base``), the release now runs the cluster's and the ECO's sign-off side by side, and the ECO's plan no longer stops a run late. CI still runs the ECO's bench checks after both levels': three whole runs of the cluster's size side by side reached 48 GB of the machine's 47 and the kernel stopped runs four times, and CI's three bench runs at once were not measured, so the order that passed in 1,759 s stays. CI's time was not measured for these commits. Open
+   * - G1
+     - At the top, with the rows split at the rail cut, one M2 edge stayed a track over in both global routes, first among the record merge's output registers and then at the keep-out's north-east corner. M2 now keeps 95% of its tracks for the router (was 90%), and the tightest area is 117% beside the keep-out. Every route on M1 to M7 bends round the keep-out, so its corners gather wires; the reserve hides that rather than treating it.
+     - minor
+     - For the next base: a partial placement density screen in a ring round the keep-out, and the reserve back at 90%.
+     - the cluster's global route with M2 at 90%: its overflow and the tightest area beside the keep-out
+     - not done: release 1.2's second base keeps the 95% reserve and routes with no overflow and no router violation (``r25_second_base``). Open, for the next base
+   * - G2
+     - In the slice, the rows stop one halo from each bank in the floorplan, and the grid's rail cut uses the banks' own halo in the power step: one figure written in two scripts, held together only by the row-rail check.
+     - minor
+     - For the next base: both derived from one rectangle per bank, as at the top.
+     - ``make row-rails`` on the next base, and its fault case
+     - not done: ``make row-rails`` passes on the second base's slice, so the two figures agree there (``r25_second_base``). Open, for the next base
