@@ -331,7 +331,7 @@ The label banks have a typical Liberty view only, and it stands in at SS and FF 
 Spare cells and ECO 1
 ---------------------
 
-From release 1.2 both levels carry spare groups in their base layers, so that a later change can be made on metal and via layers alone: 86 groups a slice and 90 at the top, each with two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, held by a tie-high and a tie-low cell. Their names start with ``spare_``, and the hand-off lists every spare cell of each level by type and place (``spares.txt``). The spares' outputs are open and their inputs tied, so they have no timing paths; the spare flip-flops and clock gates have their clocks held low and stand outside the scan chains. Your own timing checks may list the spare flip-flops as registers without a clock.
+From release 1.2 both levels carry spare groups in their base layers, so that a later change can be made on metal and via layers alone: 86 groups a slice and 90 at the top, each with two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, held by a tie-high and a tie-low cell. Their names start with ``spare_``, and the hand-off lists every spare cell of each level by type and place (``spares.txt``), each marked free or used. The cluster goes out with ECO 1, which took three spares of group ``spare_g007`` (``spare_g007_nand20``, ``spare_g007_inv0`` and ``spare_g007_nor20``); they are marked used, and a later ECO takes free spares only. The spares' outputs are open and their inputs tied, so they have no timing paths; the spare flip-flops and clock gates have their clocks held low and stand outside the scan chains. Your own timing checks may list the spare flip-flops as registers without a clock.
 
 The cluster is handed off with ECO 1, built on the base's routed layout with no cell added, removed, moved or resized: five spares in two groups of the spine were rewired on M1 to M6 and their vias, and M7 to M9 are the base's. The offset registers now read as zero. Scan can still shift the offset out, as the section Test says, so keep scan locked in the field.
 
