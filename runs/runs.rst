@@ -286,3 +286,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 
+   * - ``r28_release_1_2``
+     - both
+     - 9f4cba6
+     - make release on a fresh clone, alone on the machine: every layout rebuilt byte-identical to the record runs', SIGNOFF PASS gce_slice (29 passed), gce_cluster (30 passed) and gce_cluster_eco (31 passed) in the release form, own checks passed, hand-off read back within 0.008 ps, 6 hand-off faults caught; 148 minutes, memory peak 42.7 GB
+     - +21.6 (slice), +88.1 (cluster)
+     - 0
+     - +10.8 (slice), +9.1 (cluster)
+     - 0
+     - 0
+     - 6,782.4 (slice), 7,532.8 (cluster)

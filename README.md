@@ -6,11 +6,11 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed cluster of release 1.1: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps of both levels at the power-virus load are `runs/ir_*_1_1.png`. Release 1.0's pictures keep their names without the suffix.
 
-Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. Its second base, with every spare input tied and the top's rows stopped at the power grid's rail cut, and ECO 1 on it are signed off whole: SIGNOFF PASS at the slice, the cluster and the cluster with ECO 1, nothing pending, with the IR limits met under the power-virus load (runs `r25_second_base`, `r26_eco1_second_base`). Its release run, `make release` on a fresh clone, passed the slice and was stopped for memory before the cluster and the ECO were done, so release 1.2 is **not released** yet (see [Release 1.2](#release-12)). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
+Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. It is **released** (tag `v1.2`): `make release`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1, with nothing open or pending, in both modes at both corners, with the static IR limits met under the power-virus load; the own checks passed on the same layouts, and the hand-off, with the cluster from ECO 1's layout and each level's spare list, read back within tolerance of sign-off's timing (`runs/r28_release_1_2.rst`). See [Release 1.2](#release-12). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
 
 ## Targets
 
-The figures below are release 1.1's, the last signed-off release: the layouts of commit 6e2e739 on the derivative outline, rebuilt by the release run `r22_release_1_1` (first signed off in `r21_derivative_signoff`, whose layouts are byte-identical). Release 1.2's figures are in its section below, and release 1.0's in its section and in `r19_release`.
+The figures below are release 1.1's, the last release without spares: the layouts of commit 6e2e739 on the derivative outline, rebuilt by the release run `r22_release_1_1` (first signed off in `r21_derivative_signoff`, whose layouts are byte-identical). Release 1.2's figures are in its section below, and release 1.0's in its section and in `r19_release`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,45 +49,57 @@ Release 1.2 puts spare cells into the base of both levels and carries one change
 * Slice grid. A VSS and VDD strap pair stands just inside each slice row end beside a bank, where the 5.4 um strap pitch left up to 5 um of rail beyond the last strap.
 * ECO 1. A read of `OFFSET_0` to `OFFSET_3` returns zero, bit 0 of `OFFSET_0` and a read in the cycle behind a write included (`doc/interface.rst`). The RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy (`make eco-source`); the layout change is `make final-eco`, which rewires three spares of one group on M1 to M6 and their vias, with no cell added, removed, moved or resized, and `signoff/gce_cluster_eco.toml` signs it off with a frozen table on the base.
 
-Release 1.2 is **not released**: its second base and ECO 1 are signed off whole, and the release run has not passed on them. The layouts were built on a fresh clone of commit e4b44f2 (the ECO's plan at 7b9b8c1) with an empty build folder, and each configuration was signed off whole with `--record` on that clone (runs `r25_second_base` and `r26_eco1_second_base`):
+Release 1.2 is **released**, tag `v1.2`. `make release THREADS=8`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, on the cluster and on the cluster with ECO 1, with nothing open or pending, each record check matching the figures of the record runs (`r25_second_base`, `r26_eco1_second_base`); the own checks passed on the same layouts, the hand-off (the slice from its base, the cluster from ECO 1's layout, each with its spare list) read back within 0.008 ps of sign-off's timing, and its six fault cases were caught. The run took 148 minutes, and the machine's memory in use peaked at 42.7 GB of 47 with the cluster's and the ECO's runs side by side (`r28_release_1_2`):
 
-    SIGNOFF PASS gce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS gce_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS gce_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gce_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gce_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-A release run on a fresh clone of 6b8be68 (`r27_release_1_2_attempt`) built every layout and passed the slice in the command's release form, `SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with its record check 22 of 22; it was stopped ten minutes into the cluster's and the ECO's runs, when the machine ran out of memory with the record runs beside it. The release run, alone on the machine after the record rows of all three configurations are committed, is the next step.
-
+* The final DEF files and netlists of the release run are byte-identical to those of the record runs, so the figures below are both runs'.
 * The first spare base's two faults are closed in the design (design review F1 to F4): every spare input, its clock pin included, is on its group's tie net, so `signoff/pending` is empty and no configuration names a spare; and the top's rows stop at the rail cut, which took the cluster's static IR from 2.36% and 2.54% to 0.794%, 0.720% against its 1.2% share.
 * The first whole run of the second base failed the slice's 0.6% IR share (0.601% and 0.661%) at the hold buffers by bank 2's pin edge; the strap pairs at the banks' row ends took it to 0.407% and 0.342%.
+* The hand-off's spare lists mark each spare free or used: the cluster's marks the three that ECO 1 took (`spare_g007_nand20`, `spare_g007_inv0`, `spare_g007_nor20`). The release run wrote them before that mark existed; they were written again from its final DEF files by their rule alone (`r28_release_1_2`).
 
-| Figure | Release 1.1 (`r22_release_1_1`) | First spare base (`r23_spare_base`) | Second base (`r25_second_base`) | Second base with ECO 1 (`r26_eco1_second_base`) |
+| Figure | Release 1.1 (`r22_release_1_1`) | First spare base (`r23_spare_base`) | Second base (`r25_second_base`) | Second base with ECO 1 (`r26_eco1_second_base`) | Release 1.2 run (`r28_release_1_2`) |
+|---|---|---|---|---|---|
+| Die area, slice and cluster | 21,065.7 and 232,467.8 um2 | the same | the same | the same | the same |
+| Spare groups, cells and area, slice | none | 86 groups, 1,204 cells, 142.9 um2 (2.1%) | 86 groups, 1,204 cells, 142.9 um2 (2.2%) | the base's | 86 groups, 1,204 cells, 142.9 um2 |
+| Spare groups, cells and area, top | none | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 3 spares in use | 90 groups, 1,260 cells, 149.6 um2; 3 in use with ECO 1 |
+| Largest distance to a spare group, slice and top (stated 18.0 and 47.0 um) | | 17.9 and 46.5 um | 18.0 and 45.9 um | the base's | 18.0 and 45.9 um |
+| Cells as placed, spares apart (slice, top's own) | 42,847, 52,247 | 44,590, 52,685 | 43,156, 52,052 | the base's | 43,156, 52,052 |
+| Setup at SS, slice and cluster | +20.2 ps, +86.8 ps | +15.2 ps, +105.2 ps | +21.6 ps, +88.1 ps | +88.1 ps (the cluster) | +21.6 ps, +88.1 ps (ECO 1 +88.1 ps) |
+| Hold at FF, slice and cluster | +10.5 ps, +8.4 ps | +10.6 ps, +7.0 ps | +10.8 ps, +9.1 ps | +9.1 ps (the cluster) | +10.8 ps, +9.1 ps (ECO 1 +9.1 ps) |
+| IR, slice, VDD and VSS (share 0.6%) | 0.523%, 0.519% | 0.573%, 0.457% | 0.407%, 0.342% | the base's | 0.407%, 0.342% |
+| IR, cluster, VDD and VSS (share 1.2%) | 0.876%, 0.718% | 2.361%, 2.537%, missed | 0.794%, 0.720% | 0.794%, 0.720% | 0.794%, 0.720%, base and ECO 1 |
+| IR at the clock cells over both levels, VDD and VSS (limit 1.6%) | 1.304%, 1.226% | 2.361%, 2.537% at the cluster's buffer above the keep-out, missed | 1.201%, 1.062% | 1.201%, 1.062% | 1.201%, 1.062%, base and ECO 1 |
+| Power at the workload, slice and cluster | 34.0 mW, 290.5 mW | 34.36 mW, 293.3 mW | 34.23 mW, 293.0 mW | 293.0 mW (the cluster) | 34.23 mW, 293.0 mW (ECO 1 293.0 mW) |
+| Flat timing, setup at SS and hold at FF | +57.2 ps, +8.3 ps | +69.1 ps, +8.8 ps | +56.7 ps, +9.3 ps | +56.7 ps, +9.3 ps | +56.7 ps, +9.3 ps, base and ECO 1 |
+| Skew at SS across the hierarchy | 44.6 ps | 29.9 ps | 30.7 ps | 30.7 ps | 30.7 ps |
+| AND gates a thousand cycles | 111.1 | 111.1 | 111.1 | 111.1 | 111.1 |
+| ECO: cells added, removed, moved, resized | | | | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| ECO: nets rerouted, layers changed | | | | 10 nets; M1 to M6 and V1 to V5 (11 masks), M7 to M9 frozen | ECO 1's layout of `r26` (byte-identical DEF); frozen 9 of 9 with 0 changes |
+
+Power at the workload (`test=workload,seed=11`, mode func, TT), by group and kind, from the release run's sign-off power reports (`make power-breakdown`; the whole table, with the cells of each group, is `runs/r28_power_breakdown.rst`, and its reading is in `r28_release_1_2`). The label banks' power is the 3.0 mW that the limits state for each SRAM, plus what the timer gives their pins; each slice counts at the top with its own run, 34.23 mW.
+
+| Group | Slice, internal / switching / leakage (mW) | Slice total (mW) | Top's own cells, internal / switching / leakage (mW) | Top total (mW) |
 |---|---|---|---|---|
-| Die area, slice and cluster | 21,065.7 and 232,467.8 um2 | the same | the same | the same |
-| Spare groups, cells and area, slice | none | 86 groups, 1,204 cells, 142.9 um2 (2.1%) | 86 groups, 1,204 cells, 142.9 um2 (2.2%) | the base's |
-| Spare groups, cells and area, top | none | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 1,260 cells, 149.6 um2 (2.0%) | 90 groups, 3 spares in use |
-| Largest distance to a spare group, slice and top (stated 18.0 and 47.0 um) | | 17.9 and 46.5 um | 18.0 and 45.9 um | the base's |
-| Cells as placed, spares apart (slice, top's own) | 42,847, 52,247 | 44,590, 52,685 | 43,156, 52,052 | the base's |
-| Setup at SS, slice and cluster | +20.2 ps, +86.8 ps | +15.2 ps, +105.2 ps | +21.6 ps, +88.1 ps | +88.1 ps (the cluster) |
-| Hold at FF, slice and cluster | +10.5 ps, +8.4 ps | +10.6 ps, +7.0 ps | +10.8 ps, +9.1 ps | +9.1 ps (the cluster) |
-| IR, slice, VDD and VSS (share 0.6%) | 0.523%, 0.519% | 0.573%, 0.457% | 0.407%, 0.342% | the base's |
-| IR, cluster, VDD and VSS (share 1.2%) | 0.876%, 0.718% | 2.361%, 2.537%, missed | 0.794%, 0.720% | 0.794%, 0.720% |
-| IR at the clock cells over both levels, VDD and VSS (limit 1.6%) | 1.304%, 1.226% | 2.361%, 2.537% at the cluster's buffer above the keep-out, missed | 1.201%, 1.062% | 1.201%, 1.062% |
-| Power at the workload, slice and cluster | 34.0 mW, 290.5 mW | 34.36 mW, 293.3 mW | 34.23 mW, 293.0 mW | 293.0 mW (the cluster) |
-| Flat timing, setup at SS and hold at FF | +57.2 ps, +8.3 ps | +69.1 ps, +8.8 ps | +56.7 ps, +9.3 ps | +56.7 ps, +9.3 ps |
-| Skew at SS across the hierarchy | 44.6 ps | 29.9 ps | 30.7 ps | 30.7 ps |
-| AND gates a thousand cycles | 111.1 | 111.1 | 111.1 | 111.1 |
-| ECO: cells added, removed, moved, resized | | | | 0, 0, 0, 0 |
-| ECO: nets rerouted, layers changed | | | | 10 nets; M1 to M6 and V1 to V5 (11 masks), M7 to M9 frozen |
+| Registers | 8.994 / 1.011 / 0.022 | 10.03 (29.3%) | 7.686 / 0.386 / 0.029 | 8.10 (42.2%) |
+| Clock network | 1.479 / 2.543 / 0.002 | 4.02 (11.8%); 474 buffers, 13 clock gates | 2.735 / 3.127 / 0.008 | 5.87 (30.6%); 978 buffers, 52 clock gates |
+| Combinational logic | 2.927 / 5.131 / 0.075 | 8.13 (23.8%) | 1.521 / 3.596 / 0.087 | 5.20 (27.1%) |
+| Label banks | 0.000 / 0.044 / 0.000, and 12.000 stated | 12.04 (35.2%) | none at the top | 0 |
+| Level | 13.400 / 8.729 / 0.099, and 12.000 stated | 34.23 | 11.942 / 7.109 / 0.124 | 19.17, and 8 slices at 34.23: 293.0 |
 
-Closed in release 1.2's second base: design review F1 to F4 (spare clock pins tied, no spare named in any configuration or pending row, the flow's constraint check passing over constant clock pins alone, the rows stopped at the rail cut), each with its fault case; the slice's strap pairs at the banks' row ends; the whole sign-off of both levels and of the ECO with `--record`; the own checks of both layouts, the scan flush of both levels and the reset from X included.
+The cluster with ECO 1, the one handed off, is within 0.001 mW of the base in every group (292.995 mW).
 
-Open in release 1.2, each with its reason:
+Closed in release 1.2: the release run on a fresh clone, whole and alone (`r28_release_1_2`); design review F1 to F4 (spare clock pins tied, no spare named in any configuration or pending row, the flow's constraint check passing over constant clock pins alone, the rows stopped at the rail cut), each with its fault case; the slice's strap pairs at the banks' row ends; the whole sign-off of both levels and of the ECO with `--record` and in the release form; the own checks of both layouts and of the ECO's, the scan flush of both levels and the reset from X included; the hand-off with each level's spare list, its read-back and its fault cases; the power breakdown of both levels.
 
-* The release run. Its slice part passed in the release form (`r27_release_1_2_attempt`); its cluster and ECO parts were stopped for memory, and its own checks and hand-off did not run. It is the next step, alone on the machine.
-* CI's ECO bench checks still run after both levels' (design review F5): three cluster-sized runs at once ran the machine out of memory here, and CI's three bench runs at once were not measured, so CI keeps the order that passed in 1,759 s. CI's time was not measured on these commits.
-* The slice's largest distance to a spare group is 18.0 um against the stated 18.0 um, at the check's tenth of a micron; the top's is 45.9 um, beside the spine's north pin edge.
-* In the slice, the row cut around each bank (the taps' halo in the floorplan) and the grid's rail cut (the banks' macro grid halo) are the same 1 um written in two scripts, not one rectangle as at the top; `make row-rails` holds them together.
-* Release 1.1's open items stand.
+Open after release 1.2, each with its reason:
+
+* CI's time on the release commit: measured on a clean clone of it with an empty home folder after the tag, and recorded in `r28_release_1_2`. The last measured landing, of 9f4cba6, passed in 1,631 s, over the 20 minutes aimed at, with the ECO's bench checks run after both levels' (design review F5); the release commit runs them in two lanes.
+* The slice's largest distance to a spare group is 18.0 um against the stated 18.0 um, at the check's tenth of a micron: the spare grid leaves no margin there, so a slice whose logic moves by a row could fail the check. The top's is 45.9 um against 47.0 um, beside the spine's north pin edge.
+* G1 (design review): the top's global route is clear only with M2 keeping 95% of its tracks for the router (was 90%), and its tightest area is 117% beside the keep-out's north-east corner, where every route on M1 to M7 bends round the keep-out. A placement density screen in a ring round the keep-out, with the reserve back at 90%, is for the next base.
+* G2 (design review): in the slice, the row cut around each bank (the taps' halo in the floorplan) and the grid's rail cut (the banks' macro grid halo) are the same 1 um written in two scripts, not one rectangle as at the top; `make row-rails` holds them together on this base. One rectangle per bank is for the next base.
+* Release 1.1's open items stand: the second derivative outline at 60% was built only to global route, where 2 M2 edges stayed over, and its IR was not measured; the slice leaves a strip about 10 um wide empty along its east edge above its east banks; and release 1.0's open items below (cell count against the plan's estimate, six scan chains a level, the known limits of the function, one equivalent mutant at the slice, bank occupancy of the power virus, the top's room below its planned cells).
 
 Release 1.1 stays rebuildable from its commit d2e466d (tag `v1.1`), which has no spares: check it out and run `make release THREADS=8` with an empty `build/`.
 
@@ -115,19 +127,19 @@ The trial of the outline (`r20_derivative_trial`) tried three floorplans and pla
 | Slice utilization (cells and banks over the core): floorplan, routed | 47.7%, 53.6% | 54.9%, 61.6% |
 | Cluster utilization (the top's cells and the slices over the die), routed | 76.7% | 75.7% |
 | Cells as placed (slice, top's own, cluster) | 42,514, 48,488, 388,600 | 42,847, 52,247, 395,023 |
-| Setup at SS, slice and cluster | +27.1 ps, +88.3 ps | +20.2 ps, +86.8 ps |
-| Hold at FF, slice and cluster | +10.7 ps, +8.0 ps | +10.5 ps, +8.4 ps |
-| Flat timing, setup at SS and hold at FF | +49.1 ps, +7.8 ps | +57.2 ps, +8.3 ps |
-| Skew at SS across the hierarchy | 30.9 ps | 44.6 ps |
-| IR, slice, VDD and VSS (share 0.6%) | 0.464%, 0.400% | 0.523%, 0.519% |
-| IR, cluster, VDD and VSS (share 1.2%) | 0.892%, 0.951% | 0.876%, 0.718% |
+| Setup at SS, slice and cluster | +27.1 ps, +88.3 ps | +20.2 ps, +86.8 ps | +21.6 ps, +88.1 ps (ECO 1 +88.1 ps) |
+| Hold at FF, slice and cluster | +10.7 ps, +8.0 ps | +10.5 ps, +8.4 ps | +10.8 ps, +9.1 ps (ECO 1 +9.1 ps) |
+| Flat timing, setup at SS and hold at FF | +49.1 ps, +7.8 ps | +57.2 ps, +8.3 ps | +56.7 ps, +9.3 ps, base and ECO 1 |
+| Skew at SS across the hierarchy | 30.9 ps | 44.6 ps | 30.7 ps |
+| IR, slice, VDD and VSS (share 0.6%) | 0.464%, 0.400% | 0.523%, 0.519% | 0.407%, 0.342% |
+| IR, cluster, VDD and VSS (share 1.2%) | 0.892%, 0.951% | 0.876%, 0.718% | 0.794%, 0.720%, base and ECO 1 |
 | IR at the clock cells, VDD and VSS (limit 1.6%) | 1.356%, 1.218% | 1.304%, 1.226% |
 | IR at the clock cells at 1.25 times the power (limit 2%) | 1.70%, 1.52% | 1.63%, 1.53% |
 | IR over both levels at 1.0 and 1.25 times, worst net (limits 2.4% and 3%) | 1.36%, 1.70% | 1.40%, 1.75% |
 | Bumps | 84 (42 VDD, 42 VSS) | 84 (42 VDD, 42 VSS) |
-| Power at the workload, slice and cluster | 33.9 mW, 289.1 mW | 34.0 mW, 290.5 mW |
+| Power at the workload, slice and cluster | 33.9 mW, 289.1 mW | 34.0 mW, 290.5 mW | 34.23 mW, 293.0 mW (ECO 1 293.0 mW) |
 | SLVT share over the cluster | 6.21% | 4.90% |
-| AND gates a thousand cycles | 111.1 | 111.1 |
+| AND gates a thousand cycles | 111.1 | 111.1 | 111.1 |
 
 The drops at 1.25 times the power are the measured static drops times 1.25, since a static drop is linear in the load current.
 
@@ -169,11 +181,11 @@ To rebuild release 1.0's hand-off from the committed files, check out commit 5e8
 
 ## Status
 
-Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2's second base, with spare cells in both levels, and ECO 1 on its routed cluster are built and signed off whole, SIGNOFF PASS at all three configurations with nothing pending (`r25_second_base`, `r26_eco1_second_base`); its release run is open (`r27_release_1_2_attempt`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2, with spare cells in both levels and ECO 1 on the routed cluster, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r25_second_base`, `r26_eco1_second_base`, `r28_release_1_2`), and the power breakdown of both levels is measured (`runs/r28_power_breakdown.rst`).
 
 Open, and written down where they belong:
 
-* Release 1.2 is not released: its release run passed the slice and was stopped for memory before the cluster and the ECO (`r27_release_1_2_attempt`); it is the next step. CI keeps the ECO's bench checks after both levels' (design review F5).
+* Release 1.2's open items, each with its reason, are in [Release 1.2](#release-12): CI's time on the release commit, the slice's largest spare distance at its stated figure, G1 (the top's M2 track reserve at 95%) and G2 (the slice's row cut and rail cut in two scripts).
 * The cluster holds 395,023 cells as placed in release 1.1 (388,600 in release 1.0) against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
 * Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
 * Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
@@ -184,9 +196,9 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps. A clean clone of commit 1ae88b6 with an empty home folder passed in 32.2 minutes (1,930 s), beside the ECO's sign-off run on 4 cores, and the landing of ecd546c passed in 1,759 s; the ECO's bench checks, added in release 1.2 and run after both levels', take it past the 20 minutes aimed at (14.0 minutes for release 1.1, `r22_release_1_1`). CI's time on the commits of the second base was not measured here. The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. The landing of 9f4cba6, with the ECO's bench checks after both levels', passed in 1,631 s, over the 20 minutes aimed at (14.0 minutes for release 1.1, `r22_release_1_1`). The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
 
-Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.1's took 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.1's took 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml`, `signoff/gce_cluster.toml` and `signoff/gce_cluster_eco.toml` (the cluster with ECO 1), with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
