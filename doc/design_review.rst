@@ -364,9 +364,9 @@ The plan was reviewed against the requirements before design work, by reading al
    * - F5
      - ECO 1's whole sign-off run was still going when work stopped, so its verdict and frozen figures were not recorded; CI on a clean clone took 1,930 s against a 20-minute aim, with the ECO's bench checks run after both levels'.
      - minor
-     - The long runs start early and side by side at pinned cores; CI runs the ECO's bench checks beside the levels' (``CI_BENCH_JOBS``), and ``make release`` runs the cluster's and the ECO's sign-off side by side.
-     - the run records of the new base and the ECO each give a whole verdict line; CI's time recorded
-     - partly done: the whole runs of the second base and of the ECO each give a verdict line (``r25_second_base``, ``r26_eco1_second_base``), the release now runs the cluster's and the ECO's sign-off side by side, and the ECO's plan no longer stops a run late. CI still runs the ECO's bench checks after both levels': three whole runs of the cluster's size side by side reached 48 GB of the machine's 47 and the kernel stopped runs four times, and CI's three bench runs at once were not measured, so the order that passed in 1,759 s stays. CI's time was not measured for these commits. Open
+     - The long runs start early, at pinned cores, and two cluster-sized runs at most go at once; ``make release`` runs the cluster's and the ECO's sign-off side by side; CI runs its bench checks in two lanes, the cluster's in one and the slice's and then the ECO's in the other, so that at most two bench runs go at once (commit 6bc718b).
+     - the run records of the new base and the ECO each give a whole verdict line; the release run's memory peak; CI's time on the release commit
+     - passed: the whole runs of the second base and of the ECO each give a verdict line (``r25_second_base``, ``r26_eco1_second_base``), and so does the release run of all three in the release form. The release run took 148 minutes alone on the machine, with memory in use peaking at 42.7 GB of 47 while the cluster's and the ECO's whole runs went side by side on 6 cores each (24.7 GB for the slice's alone on 12), so two cluster-sized whole runs fit at once and a third run does not. CI on a clean clone of the release commit 99ce24f with an empty home folder passed in 781 s (13.0 minutes), with a memory peak of 29.9 GB; the ECO's lane (slice's bench run 224 s, then the ECO's 491 s) sets its length (``r28_release_1_2``)
    * - G1
      - At the top, with the rows split at the rail cut, one M2 edge stayed a track over in both global routes, first among the record merge's output registers and then at the keep-out's north-east corner. M2 now keeps 95% of its tracks for the router (was 90%), and the tightest area is 117% beside the keep-out. Every route on M1 to M7 bends round the keep-out, so its corners gather wires; the reserve hides that rather than treating it.
      - minor

@@ -176,4 +176,39 @@ Read from the table:
 CI
 --
 
-CI's time on the release commit is measured on a clean clone of it with an empty home folder and ``CI=true``, alone on the machine, after the tag.
+After the release run, a clean clone of the release commit 99ce24f (tag ``v1.2``), with an empty home folder and ``CI=true``, ran ``.ci/run`` alone on the machine, from 15:59 to 16:12 UTC, to ``ci: 9 passed, 0 failed`` in 781 s (13.0 minutes), with the machine's memory in use sampled every 5 seconds::
+
+   ci-bench: cluster exit status 0
+   ci-bench: slice exit status 0
+   ci-bench: eco exit status 0
+   ci: bench checks exit status 0, layout steps exit status 0
+   ci: 9 passed, 0 failed
+   ci exit 0 after 781 s
+
+Commit 6bc718b runs the bench checks in two lanes, the cluster's in one and the slice's and then the ECO's in the other, so that at most two bench runs go at once, where the ECO's had waited for both levels'. Each run's lock check is not applicable in a clean clone, which carries no lock folder beside it. The times of the bench runs, from their first check to their verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - From
+     - To
+     - Seconds
+     - Longest check
+   * - slice (lane 2)
+     - 16:00:04
+     - 16:03:48
+     - 224
+     - mutants, 224 s from the run's start
+   * - cluster (lane 1)
+     - 16:00:04
+     - 16:08:13
+     - 489
+     - mutants, 489 s from the run's start
+   * - cluster with ECO 1 (lane 2)
+     - 16:03:50
+     - 16:12:01
+     - 491
+     - mutants, 491 s from the run's start
+
+Memory in use peaked at 29.9 GB (16:02:11), with the slice's and the cluster's bench runs and the layout steps side by side; with the cluster's and the ECO's bench runs side by side it stayed under 18 GB. The ECO's lane, 717 s from its start, sets CI's length; the steps before the bench checks (model, unit benches, outline checks) took the first 63 s (the run began at 15:59:01). The landing of 9f4cba6, with the ECO's bench run after both levels', had taken 1,631 s, and the clean clone of 1ae88b6 1,930 s beside another run.

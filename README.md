@@ -6,7 +6,7 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed cluster of release 1.1: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps of both levels at the power-virus load are `runs/ir_*_1_1.png`. Release 1.0's pictures keep their names without the suffix.
 
-Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. It is **released** (tag `v1.2`): `make release`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1, with nothing open or pending, in both modes at both corners, with the static IR limits met under the power-virus load; the own checks passed on the same layouts, and the hand-off, with the cluster from ECO 1's layout and each level's spare list, read back within tolerance of sign-off's timing (`runs/r28_release_1_2.rst`). See [Release 1.2](#release-12). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
+Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. It is **released** (commit 99ce24f, tag `v1.2`): `make release`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1, with nothing open or pending, in both modes at both corners, with the static IR limits met under the power-virus load; the own checks passed on the same layouts, and the hand-off, with the cluster from ECO 1's layout and each level's spare list, read back within tolerance of sign-off's timing (`runs/r28_release_1_2.rst`). See [Release 1.2](#release-12). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
 
 ## Targets
 
@@ -49,7 +49,7 @@ Release 1.2 puts spare cells into the base of both levels and carries one change
 * Slice grid. A VSS and VDD strap pair stands just inside each slice row end beside a bank, where the 5.4 um strap pitch left up to 5 um of rail beyond the last strap.
 * ECO 1. A read of `OFFSET_0` to `OFFSET_3` returns zero, bit 0 of `OFFSET_0` and a read in the cycle behind a write included (`doc/interface.rst`). The RTL and bench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy (`make eco-source`); the layout change is `make final-eco`, which rewires three spares of one group on M1 to M6 and their vias, with no cell added, removed, moved or resized, and `signoff/gce_cluster_eco.toml` signs it off with a frozen table on the base.
 
-Release 1.2 is **released**, tag `v1.2`. `make release THREADS=8`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, on the cluster and on the cluster with ECO 1, with nothing open or pending, each record check matching the figures of the record runs (`r25_second_base`, `r26_eco1_second_base`); the own checks passed on the same layouts, the hand-off (the slice from its base, the cluster from ECO 1's layout, each with its spare list) read back within 0.008 ps of sign-off's timing, and its six fault cases were caught. The run took 148 minutes, and the machine's memory in use peaked at 42.7 GB of 47 with the cluster's and the ECO's runs side by side (`r28_release_1_2`):
+Release 1.2 is **released**: release commit 99ce24f, tag `v1.2`. `make release THREADS=8`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, on the cluster and on the cluster with ECO 1, with nothing open or pending, each record check matching the figures of the record runs (`r25_second_base`, `r26_eco1_second_base`); the own checks passed on the same layouts, the hand-off (the slice from its base, the cluster from ECO 1's layout, each with its spare list) read back within 0.008 ps of sign-off's timing, and its six fault cases were caught. The run took 148 minutes, and the machine's memory in use peaked at 42.7 GB of 47 with the cluster's and the ECO's runs side by side (`r28_release_1_2`):
 
     SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS gce_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -91,11 +91,10 @@ Power at the workload (`test=workload,seed=11`, mode func, TT), by group and kin
 
 The cluster with ECO 1, the one handed off, is within 0.001 mW of the base in every group (292.995 mW).
 
-Closed in release 1.2: the release run on a fresh clone, whole and alone (`r28_release_1_2`); design review F1 to F4 (spare clock pins tied, no spare named in any configuration or pending row, the flow's constraint check passing over constant clock pins alone, the rows stopped at the rail cut), each with its fault case; the slice's strap pairs at the banks' row ends; the whole sign-off of both levels and of the ECO with `--record` and in the release form; the own checks of both layouts and of the ECO's, the scan flush of both levels and the reset from X included; the hand-off with each level's spare list, its read-back and its fault cases; the power breakdown of both levels.
+Closed in release 1.2: the release run on a fresh clone, whole and alone (`r28_release_1_2`); CI within its 20 minutes on the release commit, 781 s with the ECO's bench checks in a lane of their own behind the slice's (design review F5); design review F1 to F4 (spare clock pins tied, no spare named in any configuration or pending row, the flow's constraint check passing over constant clock pins alone, the rows stopped at the rail cut), each with its fault case; the slice's strap pairs at the banks' row ends; the whole sign-off of both levels and of the ECO with `--record` and in the release form; the own checks of both layouts and of the ECO's, the scan flush of both levels and the reset from X included; the hand-off with each level's spare list, its read-back and its fault cases; the power breakdown of both levels.
 
 Open after release 1.2, each with its reason:
 
-* CI's time on the release commit: measured on a clean clone of it with an empty home folder after the tag, and recorded in `r28_release_1_2`. The last measured landing, of 9f4cba6, passed in 1,631 s, over the 20 minutes aimed at, with the ECO's bench checks run after both levels' (design review F5); the release commit runs them in two lanes.
 * The slice's largest distance to a spare group is 18.0 um against the stated 18.0 um, at the check's tenth of a micron: the spare grid leaves no margin there, so a slice whose logic moves by a row could fail the check. The top's is 45.9 um against 47.0 um, beside the spine's north pin edge.
 * G1 (design review): the top's global route is clear only with M2 keeping 95% of its tracks for the router (was 90%), and its tightest area is 117% beside the keep-out's north-east corner, where every route on M1 to M7 bends round the keep-out. A placement density screen in a ring round the keep-out, with the reserve back at 90%, is for the next base.
 * G2 (design review): in the slice, the row cut around each bank (the taps' halo in the floorplan) and the grid's rail cut (the banks' macro grid halo) are the same 1 um written in two scripts, not one rectangle as at the top; `make row-rails` holds them together on this base. One rectangle per bank is for the next base.
@@ -185,7 +184,7 @@ Closed: the specification, interface, ordering models and review table (`doc/`),
 
 Open, and written down where they belong:
 
-* Release 1.2's open items, each with its reason, are in [Release 1.2](#release-12): CI's time on the release commit, the slice's largest spare distance at its stated figure, G1 (the top's M2 track reserve at 95%) and G2 (the slice's row cut and rail cut in two scripts).
+* Release 1.2's open items, each with its reason, are in [Release 1.2](#release-12): the slice's largest spare distance at its stated figure, G1 (the top's M2 track reserve at 95%) and G2 (the slice's row cut and rail cut in two scripts).
 * The cluster holds 395,023 cells as placed in release 1.1 (388,600 in release 1.0) against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
 * Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
 * Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
@@ -196,9 +195,9 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. The landing of 9f4cba6, with the ECO's bench checks after both levels', passed in 1,631 s, over the 20 minutes aimed at (14.0 minutes for release 1.1, `r22_release_1_1`). The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. A clean clone of the release commit 99ce24f (tag `v1.2`) with an empty home folder and `CI=true`, alone on the machine, passed in 781 s (13.0 minutes), with a memory peak of 29.9 GB while the slice's and the cluster's bench runs and the layout steps went side by side; the ECO's lane, the slice's bench run (224 s) and then the ECO's (491 s), is the longest part (`r28_release_1_2`). The landing of 9f4cba6, with the ECO's bench checks after both levels', had taken 1,631 s. The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
 
-Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.1's took 104 minutes on 8 threads, `r22_release_1_1`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.2's took 148 minutes on 8 threads alone on the machine, with a memory peak of 42.7 GB of 47, `r28_release_1_2`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml`, `signoff/gce_cluster.toml` and `signoff/gce_cluster_eco.toml` (the cluster with ECO 1), with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
