@@ -60,9 +60,10 @@ endef
   exchange-latency slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
   bumps-fault sram-power-fault exchange-latency-fault spares spares-fault row-rails row-rails-fault
 layout-checks: slvt-share utilization flat-timing skew ir-clock keepout sram-power exchange-latency row-rails \
-  $(if $(filter on,$(SPARES)),spares)
+  power-breakdown $(if $(filter on,$(SPARES)),spares)
 layout-faults: slvt-share-fault utilization-fault flat-timing-fault skew-fault ir-clock-fault keepout-fault \
-  bumps-fault sram-power-fault exchange-latency-fault row-rails-fault $(if $(filter on,$(SPARES)),spares-fault)
+  bumps-fault sram-power-fault exchange-latency-fault row-rails-fault power-breakdown-fault \
+  $(if $(filter on,$(SPARES)),spares-fault)
 
 # SLVT share by level
 SLVT_SHARE = python3 scripts/check_slvt_share.py --lef $(CHECK_CELL_LEFS) --copies 8 --limit-pct 28
