@@ -85,8 +85,23 @@ check-cluster: $(CLUSTER_BUILD)/5_placed.odb
 	python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/5_placed.def --settings $(CLUSTER_SCRIPTS)/settings.tcl \
 	  --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt --outline $(OUTLINE)
 
-# The same check on the placed cluster with its die one grid step wider (a site, 0.054 um), and on a copy with the
-# first spare base's rows, which ended only the rows that touch the keep-out at its edges: both must fail
+# The same check on the placed cluster with its die one grid step wider (a site, 0.054 um), on a copy with the
+# first spare base's rows, which ended only the rows that touch the keep-out at its edges, and on copies whose
+# keep-out lacks a row of the stated square, its north edge a row lower (release 1.2's 19.98 um) or the whole box a
+# row lower: each must fail
+# $(1) case name, $(2) moves of the keep-out's edges
+define cluster_keepout_fault
+	python3 scripts/doctor_keepout_box.py --def $(CLUSTER_BUILD)/5_placed.def \
+	  --out $(CLUSTER_BUILD)/faults/placed_keepout_$(1).def $(2)
+	@if python3 scripts/check_floorplan.py --def $(CLUSTER_BUILD)/faults/placed_keepout_$(1).def \
+	  --settings $(CLUSTER_SCRIPTS)/settings.tcl --slice-lef $(CLUSTER_SLICE_LEF) --outlines flow/outlines.txt \
+	  --outline $(OUTLINE) > $(CLUSTER_BUILD)/faults/placed_keepout_$(1).log 2>&1; then \
+	  echo "check-cluster-fault: FAIL (the floorplan check passed the keep-out moved ($(2)))"; exit 1; fi
+	@grep '^FAIL keep-out blockages.*does not contain the square' $(CLUSTER_BUILD)/faults/placed_keepout_$(1).log && \
+	  echo "check-cluster-fault: PASS (caught)" || \
+	  { echo "check-cluster-fault: FAIL (the check failed, but not on the keep-out)"; tail -5 $(CLUSTER_BUILD)/faults/placed_keepout_$(1).log; exit 1; }
+endef
+
 .PHONY: check-cluster-fault
 check-cluster-fault: $(CLUSTER_BUILD)/5_placed.odb
 	@mkdir -p $(CLUSTER_BUILD)/faults
@@ -105,6 +120,8 @@ check-cluster-fault: $(CLUSTER_BUILD)/5_placed.odb
 	  echo "check-cluster-fault: FAIL (the floorplan check passed the first spare base's rows)"; exit 1; fi
 	@grep '^FAIL row rails' $(CLUSTER_BUILD)/faults/placed_first_rows.log && echo "check-cluster-fault: PASS (caught)" || \
 	  { echo "check-cluster-fault: FAIL (the check failed, but not on the row rails)"; tail -5 $(CLUSTER_BUILD)/faults/placed_first_rows.log; exit 1; }
+	$(call cluster_keepout_fault,short,--north -0.27)
+	$(call cluster_keepout_fault,low,--south -0.27 --north -0.27)
 
 .PHONY: synth-cluster floorplan-cluster power-cluster scan-cluster global-cluster place-cluster route-cluster \
   picture-cluster

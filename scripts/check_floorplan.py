@@ -329,16 +329,25 @@ def main():
     expected = (centre[0] - size / 2, centre[1] - size / 2, centre[0] + size / 2, centre[1] + size / 2)
     blockages = [(kind, layer, tuple(value / units for value in box)) for kind, layer, box in design["blockages"]]
 
+    # Hold the whole square at the stated centre, each edge at most 0.3 um (about a row) outside it
     def covers(box):
-        return all(abs(box[index] - expected[index]) <= 0.15 for index in range(4))
+        inside = all(box[index] <= expected[index] + 1e-6 for index in (0, 1)) and \
+            all(box[index] >= expected[index] - 1e-6 for index in (2, 3))
+        near = all(abs(box[index] - expected[index]) <= 0.3 for index in range(4))
+        return inside and near
 
     placement = [box for kind, layer, box in blockages if kind == "placement" and covers(box)]
     routing = {layer for kind, layer, box in blockages if kind == "routing" and covers(box)}
     missing = [layer for layer in settings["keepout_layers"] if layer not in routing]
+    nearest = [box for kind, layer, box in blockages if kind == "placement" and overlaps(box, expected)]
+    found = placement or nearest
     check.report("keep-out blockages", bool(placement) and not missing,
-                 f"placement blockage {'found' if placement else 'missing'} at "
-                 f"({expected[0]:.1f}, {expected[1]:.1f}) to ({expected[2]:.1f}, {expected[3]:.1f}) um, "
-                 f"routing blockages missing on {' '.join(missing) if missing else 'no layer'}")
+                 f"the {size:g} x {size:g} um square ({expected[0]:.4f}, {expected[1]:.4f}) to "
+                 f"({expected[2]:.4f}, {expected[3]:.4f}) um, placement blockage "
+                 + (f"({found[0][0]:.3f}, {found[0][1]:.3f}) to ({found[0][2]:.3f}, {found[0][3]:.3f}) um, "
+                    f"{found[0][2] - found[0][0]:.3f} x {found[0][3] - found[0][1]:.3f} um" if found else "none")
+                 + ("" if placement else ", which does not contain the square")
+                 + f", routing blockages missing on {' '.join(missing) if missing else 'no layer'}")
     keepout = placement[0] if placement else expected
     inside = [name for name in cells if name not in unplaced and overlaps(box_of(name), keepout)]
     inside += [name for name in slices if overlaps(boxes[name], keepout)]

@@ -1,5 +1,6 @@
 # Monitor keep-out and bumps
 import argparse
+import os
 import re
 
 from layout_files import CheckFailure, need, overlap, read_def, read_lefs, read_settings, run, step
@@ -30,19 +31,30 @@ def spine(design, macros, slice_master):
 
 
 # Check the keep-out's place against the rule
+# The box must hold the whole square at its stated centre, a third of the die's width and the middle of the spine's
+# north half. An edge may stand up to 0.3 um outside the square, a little over the row that rounding out can add.
 def check_place(box, design, macros, settings, failures):
     size = float(settings["keepout_size"])
     width, height = box[2] - box[0], box[3] - box[1]
     step(f"keep-out {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} um, {width:.3f} x {height:.3f} um")
-    if abs(width - size) > TOLERANCE or abs(height - size) > TOLERANCE:
-        failures.append(f"the keep-out is {width:.3f} x {height:.3f} um, not {size:g} x {size:g}")
+    if width < size - 1e-6 or height < size - 1e-6:
+        failures.append(f"the keep-out is {width:.3f} x {height:.3f} um, a side shorter than {size:g} um")
     low, high = spine(design, macros, settings["slice_master"])
     die_width = design["die"][2] - design["die"][0]
-    centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-    step(f"spine {low:.3f} to {high:.3f} um, keep-out centre ({centre_x:.3f}, {centre_y:.3f}), a third of the width is "
-         f"{die_width / 3:.3f} um, the north half's middle {low + 0.75 * (high - low):.3f} um")
-    if abs(centre_x - die_width / 3) > TOLERANCE:
-        failures.append(f"the keep-out centre x {centre_x:.3f} um is not a third of the width ({die_width / 3:.3f} um)")
+    centre_x, centre_y = die_width / 3, low + 0.75 * (high - low)
+    square = (centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
+    step(f"spine {low:.3f} to {high:.3f} um, stated centre ({centre_x:.4f}, {centre_y:.4f}), square "
+         f"{square[0]:.4f} {square[1]:.4f} {square[2]:.4f} {square[3]:.4f} um")
+    inward = [name for name, index in (("west", 0), ("south", 1)) if box[index] > square[index] + 1e-6]
+    inward += [name for name, index in (("east", 2), ("north", 3)) if box[index] < square[index] - 1e-6]
+    if inward:
+        failures.append(f"the keep-out does not contain the {size:g} x {size:g} um square at its stated centre "
+                        f"(its {' and '.join(inward)} edge inside it)")
+    outward = [name for name, index, sign in (("west", 0, -1), ("south", 1, -1), ("east", 2, 1), ("north", 3, 1))
+               if sign * (box[index] - square[index]) > TOLERANCE + 1e-6]
+    if outward:
+        failures.append(f"the keep-out's {' and '.join(outward)} edge stands more than {TOLERANCE:g} um outside "
+                        f"the stated square")
     if box[1] < (low + high) / 2 - 1e-3 or box[3] > high + 1e-3:
         failures.append("the keep-out is not inside the north half of the spine")
     blockages = [entry["box"] for entry in design["blockages"] if entry["kind"] == "PLACEMENT"]
@@ -80,7 +92,8 @@ def check_cells(box, design, macros, failures):
 def check_shapes(box, def_path, lefs, failures):
     import klayout.db as db
     options = db.LoadLayoutOptions()
-    options.lefdef_config.lef_files = lefs
+    # Give the LEFs as absolute paths, since the reader takes relative ones from the DEF's folder
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.macro_resolution_mode = 1
     layout = db.Layout()

@@ -205,11 +205,22 @@ KEEPOUT = $(LAYOUT_PYTHON) scripts/check_keepout.py --settings flow/cluster/sett
 keepout:
 	$(KEEPOUT) --def $(CHECK_CLUSTER_DEF) --floorplan $(CHECK_FLOORPLAN)
 
-# Move the spine's first standard cell into the middle of the keep-out
+# Move the spine's first standard cell into the middle of the keep-out; then take a row off the keep-out's box, its
+# north edge a row lower (release 1.2's 19.98 um) and the whole box a row lower, in the DEF and the floorplan record
 keepout-fault:
 	$(call plant_fault,keepout,python3 scripts/doctor_keepout.py $(CHECK_CLUSTER_DEF) $(CHECK_FLOORPLAN) \
 	  $(LAYOUT_FAULTS)/cluster_keepout.def)
 	$(call expect_fault,keepout,$(KEEPOUT) --def $(LAYOUT_FAULTS)/cluster_keepout.def --floorplan $(CHECK_FLOORPLAN),overlap the keep-out)
+	$(call plant_fault,keepout-short,python3 scripts/doctor_keepout_box.py --def $(CHECK_CLUSTER_DEF) \
+	  --out $(LAYOUT_FAULTS)/cluster_keepout_short.def --floorplan $(CHECK_FLOORPLAN) \
+	  --floorplan-out $(LAYOUT_FAULTS)/floorplan_keepout_short.txt --north -0.27)
+	$(call expect_fault,keepout-short,$(KEEPOUT) --def $(LAYOUT_FAULTS)/cluster_keepout_short.def \
+	  --floorplan $(LAYOUT_FAULTS)/floorplan_keepout_short.txt,a side shorter than)
+	$(call plant_fault,keepout-low,python3 scripts/doctor_keepout_box.py --def $(CHECK_CLUSTER_DEF) \
+	  --out $(LAYOUT_FAULTS)/cluster_keepout_low.def --floorplan $(CHECK_FLOORPLAN) \
+	  --floorplan-out $(LAYOUT_FAULTS)/floorplan_keepout_low.txt --south -0.27 --north -0.27)
+	$(call expect_fault,keepout-low,$(KEEPOUT) --def $(LAYOUT_FAULTS)/cluster_keepout_low.def \
+	  --floorplan $(LAYOUT_FAULTS)/floorplan_keepout_low.txt,does not contain the)
 
 # Give the first VDD bump to VSS, on the VSS strap under the same pad
 bumps-fault:
