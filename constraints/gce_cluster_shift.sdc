@@ -62,7 +62,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # Each reset pin feeds only its domain's synchronizer; bound the wire to one core period and drop the hold check.
-# The pins get no input delay, as in the functional mode, since they are asynchronous to both clocks.
+# The pins get no input delay in this mode, while the functional mode gives each an input delay of 0 on its own clock.
 set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 941 -from [get_ports fab_rst_n] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

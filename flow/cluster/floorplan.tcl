@@ -18,6 +18,7 @@ set site_width 0.054
 set row_height 0.27
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
 set columns {}
 for {set column 0} {$column < 4} {incr column} {
   lappend columns [snap [expr {$edge_margin + $column * ($slice_width + $channel_width)}] $site_width]
@@ -76,12 +77,13 @@ foreach row [$block getRows] {
 }
 
 # Block the monitor keep-out
+# Each edge is rounded outward to its grid, so that the box holds the whole square at its stated centre.
 set keepout_x [expr {$die_width / 3.0}]
 set keepout_y [expr {$spine_low + 0.75 * ($spine_high - $spine_low)}]
-set keepout [list [snap [expr {$keepout_x - $keepout_size / 2}] $site_width] \
-  [snap [expr {$keepout_y - $keepout_size / 2}] $row_height] \
-  [snap [expr {$keepout_x + $keepout_size / 2}] $site_width] \
-  [snap [expr {$keepout_y + $keepout_size / 2}] $row_height]]
+set keepout [list [snap_down [expr {$keepout_x - $keepout_size / 2}] $site_width] \
+  [snap_down [expr {$keepout_y - $keepout_size / 2}] $row_height] \
+  [snap_up [expr {$keepout_x + $keepout_size / 2}] $site_width] \
+  [snap_up [expr {$keepout_y + $keepout_size / 2}] $row_height]]
 lassign [lmap value $keepout { dbu $value }] x1 y1 x2 y2
 set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
 foreach name $keepout_layers {

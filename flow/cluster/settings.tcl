@@ -86,7 +86,7 @@ set hold_margin 10
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
-# The core flops take three chains and the fabric flops the fourth; no chain ends on a synchronizer's first stage.
+# The core flops take five chains and the fabric flops the sixth; no chain ends on a synchronizer's first stage.
 set scan_plan {core_clk 5 fab_clk 1}
 set scan_not_last {*sync.stage* *reset.stage*}
 set scan_chains 6
