@@ -51,7 +51,8 @@ $(ECO_BUILD)/3_spliced.sig: $(ECO_SCRIPTS)/splice.py $(ECO_BUILD)/2_routed.def F
 $(ECO_BUILD)/3_spliced.def: $(ECO_BUILD)/3_spliced.sig
 	@mkdir -p $(ECO_BUILD)/logs
 	python3 $(ECO_SCRIPTS)/splice.py --patched $(ECO_BUILD)/1_patched.def --routed $(ECO_BUILD)/2_routed.def \
-	  --nets $(ECO_BUILD)/1_patched.nets --out $@ > $(ECO_BUILD)/logs/splice.log 2>&1 || \
+	  --nets $(ECO_BUILD)/1_patched.nets \
+	  --released $(ECO_BUILD)/2_routed.released --out $@ > $(ECO_BUILD)/logs/splice.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/logs/splice.log; rm -f $@; exit 1; }
 	@cat $(ECO_BUILD)/logs/splice.log
 
@@ -77,7 +78,7 @@ $(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/gds.sig
 # Picture of the ECO's routes, the changed nets drawn over the layout around them
 $(ECO_BUILD)/eco.png: $(ECO_BUILD)/9_final.odb flow/mark_picture.py
 	klayout -zz -r flow/mark_picture.py -rd def=$(ECO_BUILD)/9_final.def \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd nets=$(ECO_BUILD)/1_patched.nets \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(CLUSTER_SLICE_LEF))" -rd nets=$(ECO_BUILD)/2_routed.nets \
 	  -rd out=$@ -rd width=1600 > $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/picture.log; exit 1; }
 
 # Pictures of both levels' bases with the spare groups marked

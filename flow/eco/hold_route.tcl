@@ -124,6 +124,92 @@ for {set call 2} {$violations && $call <= 3} {incr call} {
   report_step "detailed route call $call"
 }
 
+# Release the held nets beside the violations left, then route them and the changed nets again
+# Pins that the held wiring crowds can leave end-of-line faults that no further call closes. A held net with metal
+# within 0.3 um of a fault, on its layer or a layer next to it, is then routed again with the changed nets, all from
+# scratch, if its wiring stays on the ECO's layers and it carries no clock.
+set release_margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set bottom_level [[[ord::get_db_tech] findLayer $bottom_layer] getRoutingLevel]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set released {}
+if {$violations} {
+  set file [open $reports/eco_route_drc.rpt]
+  set windows {}
+  set units [$block getDbUnitsPerMicron]
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [read $file]] {
+    lappend windows [list [expr {round($x1 * $units) - $release_margin}] [expr {round($y1 * $units) - $release_margin}] \
+      [expr {round($x2 * $units) + $release_margin}] [expr {round($y2 * $units) + $release_margin}] \
+      [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]]
+  }
+  close $file
+  foreach {name record} $held {
+    lassign $record net wire
+    if {[$net getSigType] eq "CLOCK"} continue
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} continue
+    set near 0
+    set outside 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set level [[$via getTopLayer] getRoutingLevel]
+          set low_level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$box getTechLayer] getRoutingLevel]
+          set low_level $level
+        }
+        if {$level > $top_level || ($low_level < $bottom_level && $low_level > 1)} { set outside 1 }
+        foreach window $windows {
+          lassign $window wx1 wy1 wx2 wy2 fault_level
+          if {$low_level > $fault_level + 1 || $level < $fault_level - 1} continue
+          if {[$box xMin] <= $wx2 && [$box xMax] >= $wx1 && [$box yMin] <= $wy2 && [$box yMax] >= $wy1} { set near 1 }
+        }
+      }
+    }
+    if {$near && !$outside} { lappend released $name }
+  }
+  puts "eco: [llength $windows] violations left; releasing [llength $released] held nets beside them: [join $released " "]"
+  foreach name $released {
+    lassign [dict get $held $name] net wire
+    odb::dbSWire_destroy [lindex [$net getSWires] 0]
+    $net clearSpecial
+    odb::dbWire_destroy $wire
+    dict unset held $name
+    dict set changed $name $net
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {[llength $released]} {
+    global_route -guide_file $reports/eco_route.guide -verbose
+    detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set violations [detailed_route_num_drvs]
+    report_step "detailed route with [llength $released] released nets"
+    for {set call 2} {$violations && $call <= 3} {incr call} {
+      puts "eco: $violations violations left, detailed route call $call with the released nets"
+      detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+      set violations [detailed_route_num_drvs]
+      report_step "detailed route call $call with the released nets"
+    }
+  }
+}
+
+# Write the lists of routed and released nets for the splice
+set file [open $::env(STAGE_OUT).nets w]
+foreach name [lsort [dict keys $changed]] { puts $file $name }
+close $file
+set file [open $::env(STAGE_OUT).released w]
+foreach name [lsort $released] { puts $file $name }
+close $file
+
 # List the faults of one routed net: pins that its metal does not join, and wiring above the top layer
 proc net_faults {net top_level} {
   set boxes {}
@@ -212,7 +298,6 @@ proc net_faults {net top_level} {
 }
 
 # Fail on a violation, on an unrouted or open changed net, or on wiring above the top layer
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set faults 0
 foreach {name net} $changed {
   if {[$net getWire] eq "NULL"} {

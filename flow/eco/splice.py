@@ -1,5 +1,6 @@
 # Splice of rerouted nets into a patched DEF
-# Only the changed nets take wiring from the held-route result, and every other entry must stay byte for byte.
+# Only the changed nets and the held nets released beside them take wiring from the held-route result, and every
+# other entry must stay byte for byte.
 import argparse
 import os
 import re
@@ -153,8 +154,14 @@ def splice(options):
                 names.append(name)
     if not names:
         raise SpliceError(f"{options.nets} names no net")
-    changed = set(names)
-    print(f"splice: {len(changed)} changed nets")
+    released = []
+    if options.released:
+        with open(options.released) as file:
+            released = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+    if set(released) & set(names):
+        raise SpliceError(f"{options.released} names changed nets")
+    changed = set(names) | set(released)
+    print(f"splice: {len(names)} changed nets, {len(released)} released nets routed again beside them")
 
     # Read both DEFs
     print(f"splice: reading {options.patched}")
@@ -196,9 +203,22 @@ def splice(options):
         head[-1] = re.sub(rb" ;(\r?\n)$", rb"\1", head[-1])
         if head != scratch[scratch_begin:wiring]:
             faults.append(f"changed net {name} has other pins or properties in {options.scratch}")
+    # Check that each released net keeps its pins and properties and has wiring in both
+    for name in released:
+        if name not in patched_by_name or name not in scratch_by_name:
+            faults.append(f"released net {name} is not in both DEFs")
+            continue
+        begin, finish = patched_by_name[name]
+        scratch_begin, scratch_finish = scratch_by_name[name]
+        old_wiring = routing_start(patched, begin, finish)
+        wiring = routing_start(scratch, scratch_begin, scratch_finish)
+        if old_wiring is None or wiring is None:
+            faults.append(f"released net {name} lacks wiring in one of the two DEFs")
+        elif patched[begin:old_wiring] != scratch[scratch_begin:wiring]:
+            faults.append(f"released net {name} has other pins or properties in {options.scratch}")
     if faults:
         raise SpliceError("\n".join(faults))
-    names = [name for name in names if name not in idle]
+    names = [name for name in names if name not in idle] + released
     changed -= idle
 
     # Compare the held-route result with the patched DEF outside the changed nets
@@ -286,6 +306,7 @@ def main():
     parser.add_argument("--patched", required=True, help="patched DEF, the changed nets without wiring")
     parser.add_argument("--routed", "--scratch", dest="scratch", required=True, help="DEF of the held route")
     parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
+    parser.add_argument("--released", help="file of held nets that the route released and routed again")
     parser.add_argument("--out", "--output", dest="output", required=True, help="spliced DEF")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF with via definitions, repeatable; TECH_LEF from the environment by default")
