@@ -42,7 +42,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - minor
      - Both legs get the register if needed, and the destination wakes the window from its ``xin`` register.
      - bench run ``test=latency``, SS timing of both legs
-     - passed: the bench measures 4 to 6 cycles, and flat timing of both levels at SS leaves at least 123.5 ps on every leg, 6 cycles to the first read (``r09_cluster_grid``)
+     - passed: the bench measures 6 cycles for every pair, and flat timing of both levels at SS leaves at least 123.5 ps on every leg, 6 cycles to the first read (``r09_cluster_grid``)
    * - R6
      - A reset of one domain alone leaves the offset or the handshake wrong.
      - serious
@@ -138,7 +138,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - minor
      - The hub sits at the middle of the spine and the slices' exchange pins at the inner ends of their edges, so each leg stays under 300 um without a register.
      - bench run ``test=latency``, SS timing of both legs
-     - passed: latency 4 to 6 cycles, legs meet setup at SS
+     - passed: latency 6 cycles for every pair, legs meet setup at SS
    * - 3.6
      - A gate issued before a configuration beat can still use the new offset in its assembly, against the promise that it uses the old values.
      - minor
@@ -172,7 +172,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - L2
      - The power virus kept every mask to the gate's own slice, so the exchange, the spine legs and remote bank writes were idle, at 12.7% bank occupancy.
      - serious
-     - The workload keeps the engine of every slice hashing and sends a full-mask XOR gate in every other port cycle. Its AND mask width is measured from 1 to 8; width 4 is the widest at 111, but width 1 gives twice the bank accesses and exchange beats, because AND destinations take the parking entries that the full-mask gates need, so the workload uses width 1.
+     - The workload keeps the engine of every slice hashing: it sends an AND gate whenever a slice has fewer than two in flight and its last record is 20 cycles old, and otherwise a full-mask XOR gate, with at most two descriptors waiting at the port. Its AND mask width is measured from 1 to 8; width 4 is the widest at 111, but width 1 gives twice the bank accesses and exchange beats, because AND destinations take the parking entries that the full-mask gates need, so the workload uses width 1.
      - bench run ``test=workload`` (figures ``bank_occupancy_pct``, ``exchange_beats_per_cycle``), power and IR of both levels on it
      - passed: 11.6% bank occupancy and 2.38 exchange beats a cycle at 111.1, and power and IR rerun on it at both levels (``r16_signoff``)
    * - L3
@@ -215,8 +215,8 @@ The plan was reviewed against the requirements before design work, by reading al
      - Held cycles and the destination's own landings can delay an exchange label past seven cycles with no crossbar contention.
      - minor
      - The interface counts the destination's landings and held cycles as contention. A slice landed one write a cycle, parked labels first, before the rule too.
-     - bench run ``test=latency`` (4 to 6 cycles without contention)
-     - passed: 4 to 6 cycles in the bench, 6 on the routed legs (``r16_signoff``)
+     - bench run ``test=latency`` (6 cycles without contention)
+     - passed: 6 cycles for every pair in the bench and on the routed legs (``r16_signoff``)
    * - 4.4
      - The goal of 111 has 0.1% margin: an AND gate that reads the previous AND gate of its slice idles the engine for about 9 cycles, seven gates waiting on one AND output fill the window, and fill and drain cost about 85 cycles of a run.
      - serious
@@ -268,7 +268,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - N4
      - The workload uses AND masks of the gate's own slice, where the throughput goal's wording asked for the widest masks that hold 111; width 4 holds 111 but gives 5.5% bank occupancy and 1.11 exchange beats a cycle, against 11.6% and 2.38 at width 1.
      - accepted
-     - Width 1, with full-mask XOR gates in every other port cycle; the specification's Throughput section gives the table of widths 1 to 8 and the reason.
+     - Width 1, with a full-mask XOR gate in each port cycle that no AND gate takes; the specification's Throughput section gives the table of widths 1 to 8 and the reason.
      - bench run ``test=workload`` with ``+and_mask_width`` from 1 to 8
      - accepted: 111.1 AND gates a thousand cycles, 11.6% and 2.38 beats at width 1 (``r16_signoff``)
    * - D1

@@ -341,7 +341,7 @@ Known limits
 :doc:`spec` gives each limit with its figures.
 
 * Every write to a slice holds one of its eight parking entries from admission until it lands, so wide output masks lower the AND rate. The power-virus workload keeps its AND masks to the gate's own slice and sends full-mask XOR gates between them, which gives the most activity.
-* A stream of writes into one bank delays a ready gate's read by at most 4n + 2 cycles, where n is the number of older gates in its window that are ready (at most 30 cycles).
+* A stream of writes into one bank delays a ready gate's read by at most 4n + 2 cycles, where n is the number of older gates in its window that are ready or become ready meanwhile (at most 30 cycles).
 * The cluster draws one random bit for each AND gate and uses it for both dicing coefficients of the scheme, which halves the randomness that masks the control bits.
 * The power-virus workload cannot keep every bank busy each cycle. At most about 10 of the 32 bank accesses a cycle can be in use, and the parking entries bind first, at 11.6% for the workload.
 

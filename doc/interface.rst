@@ -25,12 +25,12 @@ Clocks and resets
      - in
      - Fabric reset, active low, asynchronous at the pin. Minimum length 8 ``fab_clk`` cycles.
 
-Both clocks must run while either reset is low. Each reset pin is synchronized inside the cluster, so a reset acts two to three cycles of its clock after the pin falls and ends two to three cycles after it rises. The minimum lengths cover the synchronizer, the registered copies that reach the slices and the handshake between the clocks.
+Both clocks run at the frequencies above, with any phase between them, and both must run while either reset is low. Each reset pin is synchronized inside the cluster, so a reset acts two to three cycles of its clock after the pin falls and ends two to three cycles after it rises. The minimum lengths cover the synchronizer, the registered copies that reach the slices and the handshake between the clocks.
 
 Cluster ports
 -------------
 
-Every stream port uses valid and ready. A beat moves in a cycle where both are high. A source holds valid and data stable until the beat moves. Every port is registered inside the cluster.
+Every stream port uses valid and ready. A beat moves in a cycle where both are high. A source holds valid and data stable until the beat moves, except that during a core reset a source may withdraw its beat. Every port is registered inside the cluster.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ An OUTPUT gate produces one color beat. ``color_data[0]`` is the color of the ze
 Random bits
 -----------
 
-Each AND gate uses one random bit. The cluster takes 32-bit words on the random port and hands out their bits from bit 0 up. Which gate gets which bit is not specified, and a bit is used by exactly one gate. A word is accepted when the cluster has room for it, so ``rand_ready`` can stay high for a few words before any AND gate runs.
+Each AND gate uses one random bit. The cluster takes 32-bit words on the random port and hands out their bits from bit 0 up. Which gate gets which bit is not specified, and a bit is used by at most one gate. A word is accepted when the cluster has room for it, so ``rand_ready`` can stay high for a few words before any AND gate runs. Each slice holds up to two bits ahead of its next AND gate, one at the top's distributor and one in the slice, whether or not it has an AND gate, so keep the random port supplied until the last AND gate has finished. With exactly as many bits given as AND gates sent, some gates wait for further words.
 
 AHB-Lite registers
 ------------------
@@ -313,7 +313,7 @@ The registers sit on ``fab_clk``. Transfers take no wait state, and ``ahb_hready
      - ``CONTROL``
      - read/write
      - 0
-     - Bit 0 ``hold``. While it is 1 the cluster admits no descriptor from its input buffer. Other bits read 0.
+     - Bit 0 ``hold``. While it is 1 the cluster admits no descriptor from its input buffer, and a configuration beat still goes out. Other bits read 0.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -326,7 +326,7 @@ The registers sit on ``fab_clk``. Transfers take no wait state, and ``ahb_hready
      - No descriptor is held at the top, every slice has an empty window and no pending write, and no record or color beat is inside the cluster.
    * - 1
      - ``cfg_pending``
-     - A write to an offset or tweak register, or a fabric reset, has not yet reached every slice.
+     - A write to an offset or tweak register, or a fabric reset, has not yet reached every slice. From a core reset until ``core_reset`` reads 0, its value is free.
    * - 2
      - ``core_reset``
      - The core domain is in reset, or has left it and not yet reloaded the offset and tweak base.
@@ -335,7 +335,7 @@ The registers sit on ``fab_clk``. Transfers take no wait state, and ``ahb_hready
      - A descriptor with a reserved opcode was dropped since the last core reset.
    * - 15:8
      - ``stalled``
-     - Bit n is 1 while slice n holds a gate and has issued none for the last 1,024 core cycles.
+     - Bit n is 1 once a gate of slice n has waited to issue in each of the last 1,024 core cycles with no issue in them.
    * - 31:16, 7:4
      - zero
      -
@@ -349,7 +349,7 @@ Configuration
 
 The offset and the tweak base reach the slices as one configuration beat on the command bus. A write to any of the six registers sets ``cfg_pending`` in the same fabric cycle. The core then fetches all six registers through the clock-domain handshake and sends the beat. ``cfg_pending`` clears when the beat has been sent after the last write. Descriptors sent after ``cfg_pending`` reads 0 are garbled with the new values.
 
-Write the registers only while ``STATUS.idle`` is 1, then poll ``cfg_pending`` until it reads 0, then send descriptors. The core also stops admitting descriptors from the cycle it sees the pending flag until the beat is sent, which narrows the window but does not close it. If you change a register while gates are in flight, a gate in flight can use the old values, the new ones or a mix, since each step of a gate reads the values as they are at that step. Treat the records and labels of every gate admitted before ``cfg_pending`` reads 0 as undefined.
+Write the registers only while ``STATUS.idle`` is 1, then poll ``cfg_pending`` until it reads 0, then send descriptors. The core also stops admitting descriptors from the cycle it sees the pending flag until the beat is sent, which narrows the window but does not close it. If you change a register while gates are in flight, a gate in flight can use the old values, the new ones or a mix, since each step of a gate reads the values as they are at that step. Treat the records and labels of every gate admitted before ``cfg_pending`` reads 0 as undefined. Their records still leave, one pair for each AND gate and one color beat for each OUTPUT gate, with the right gate index, slice and wire fields, and none is lost. Only the values that they carry are undefined.
 
 Order rules
 -----------
@@ -358,7 +358,7 @@ These rules give the outcome wherever two requests meet on one address or resour
 
 Reads and writes of one wire address in one slice take effect in descriptor order. A gate reads the label written by the newest older descriptor that writes that address to that slice. A write lands only after every older read of its address in that slice has been accepted by the memory, and after every older write of its address there has landed. Two writes of one address to one slice therefore land in descriptor order, whatever slices produce them and however long their hashing takes.
 
-A gate whose input address has no older pending write and has never been written in its slice since the last core reset waits in the window until the next core reset. ``STATUS.stalled`` shows the slice while it holds a gate and has issued none for the last 1,024 cycles, so the bit falls again if the slice issues another gate. Later writes of that address to that slice never land, their readers wait too, and the window and parking entries they hold can stop admission for the whole cluster.
+A gate whose input address has no older pending write and has never been written in its slice since the last core reset waits in the window until the next core reset. ``STATUS.stalled`` shows the slice once a gate of it has waited to issue in each of the last 1,024 cycles with no issue in them, and the bit falls again when the slice issues a gate. Later writes of that address to that slice never land, their readers wait too, and the window and parking entries they hold can stop admission for the whole cluster.
 
 Each slice has a window of eight gates. In each cycle it chooses the oldest gate whose inputs are readable and whose hash engine or output path is free, and issues it unless a write that may land in that cycle claims one of its banks. No other gate issues in that cycle, even one whose banks are free. Gates of one slice therefore issue in any order that these rules allow, oldest first among those ready. An exchange write that arrives while its address is still read by an older gate is held in the slice's parking buffer, which has room for every pending write that the cluster admitted, so the exchange never waits for a slice.
 
@@ -377,7 +377,7 @@ A core reset alone clears every core-domain register: the windows, pending write
 
 A fabric reset alone returns every AHB-Lite register to its reset value. As AHB-Lite requires, ``ahb_hreadyout`` stays high during the reset and ``ahb_hresp`` low. A transfer presented while the synchronized reset is active is ignored: a write changes nothing and a read returns zero. The clock-domain handshake recovers in whatever cycle of a transfer the reset falls. ``cfg_pending`` is 1 after the reset, and the core loads the reset values (offset 1, tweak base 0) as if they had been written. Core traffic goes on, and gates issued after that load use the reset values.
 
-Both resets together give both outcomes. A transfer in the first cycle after a reset ends is taken normally: an AHB-Lite access in the first fabric cycle after the synchronized reset ends, which is the third fabric cycle after ``fab_rst_n`` rises, and a descriptor in the first cycle that ``desc_ready`` is high.
+Both resets together give both outcomes. The core's reload after a core reset waits for the end of any fabric reset, so ``desc_ready`` stays low until both resets have ended and the reload is done. A transfer in the first cycle after a reset ends is taken normally: an AHB-Lite access in the first fabric cycle after the synchronized reset ends, which is the third fabric cycle after ``fab_rst_n`` rises, and a descriptor in the first cycle that ``desc_ready`` is high.
 
 Slice ports
 -----------
@@ -438,7 +438,7 @@ The slice ``gce_slice`` is a hardened partition with the parameter ``ENGINES`` (
    * - ``cmd_stalled``
      - 1
      - out
-     - The slice holds a gate and has issued none for 1,024 cycles
+     - A gate of the slice has waited to issue in each of the last 1,024 cycles, with no issue in them
    * - ``xout_valid``, ``xout_ready``
      - 1
      - out, in
@@ -458,7 +458,7 @@ The slice ``gce_slice`` is a hardened partition with the parameter ``ENGINES`` (
    * - ``xin_valid``
      - 1
      - in
-     - Label from the exchange. Always taken.
+     - Label from the exchange. Always taken, in any cycle after the command beat that announces its tag.
    * - ``xin_label``
      - 128
      - in

@@ -161,7 +161,7 @@ With the held banks, both models pass at every size in the table. No read return
 
 Without the held banks (``HOLD_BANKS`` off), the pipeline model breaks the starvation bound in five cycles. An INPUT write and an exchange label land in a bank in consecutive cycles while a ready AND gate waits to read that bank, and with a longer stream of landings the gate would wait for as long as the stream lasts. The held banks end this. They also change a documented rule, since a write that is due now waits for one cycle behind the chosen gate's read.
 
-Three stalls of the RTL are not in the documents. The constant ``DOCUMENTED_STALLS`` turns on a check that a ready gate waits only for a landing or second read in one of its banks, and each level of it lets one more of these stalls pass. At three addresses in two banks the check fails on each of them in turn, and it passes once all three are allowed.
+The interface's Order rules state three stalls of the RTL: a claimed bank left unused, no issue in a second-read cycle, and no younger gate issued when the chosen gate loses its bank. The constant ``DOCUMENTED_STALLS`` turns on a check that a ready gate waits only for a landing or second read in one of its banks, and each level of it lets one more of these stalls pass. At three addresses in two banks the check fails on each of them in turn, and it passes once all three are allowed.
 
 .. list-table::
    :header-rows: 1

@@ -189,7 +189,7 @@ Exchange latency
    * - 5
      - Bank write, written bit set
    * - 6
-     - First read of the new label
+     - Bank read of the new label, for a gate issued in cycle 5
 
 The requirement is seven cycles. Each leg between a slice and the hub is at most about 330 um, which repeated M4 or M6 covers in under 250 ps at SS.
 
@@ -208,7 +208,7 @@ The figure counts whole 72-cycle periods after the engines are full. From the fi
 
 The requirements ask the power-virus workload to keep every bank busy each cycle. That cannot be reached: the port admits one gate a cycle, a gate makes at most three bank accesses (two reads and one local write), and each slice lands at most one write a cycle, so at most about 10 of the 32 bank accesses a cycle can be in use (two reads and a write in the gate's slice and a landing in each of up to seven others), under a third. The parking entries bind well before that. A full-mask XOR gate needs a free entry in all eight slices and holds it about 20 cycles, and an AND gate holds one in every slice of its mask for about 100 cycles, so the port carries at most about 0.3 full-mask gates a cycle.
 
-The workload therefore keeps the engine of every slice hashing with random labels (two AND gates of each slice in flight) and puts a full-mask XOR gate in every other port cycle. It measures over 60 whole periods of 72 cycles in steady state (run ``test=workload,seed=11``, plusarg ``and_mask_width``):
+The workload therefore keeps the engine of every slice hashing with random labels and fills the port with full-mask XOR gates. In each cycle in which fewer than two descriptors wait at the port, it sends an AND gate for a slice that has fewer than two AND gates in flight and whose last record is at least 20 cycles old, the longest due first, and otherwise a full-mask XOR gate. It measures over 60 whole periods of 72 cycles in steady state (run ``test=workload,seed=11``, plusarg ``and_mask_width``):
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ The ECO is a scripted stage on the routed base database (``make final-eco gds-ec
 Known limits
 ------------
 
-The parking buffer has eight entries a slice and every write to a slice holds one from admission until it lands, about 100 cycles for the output of an AND gate at full rate. The AND rate of 111 therefore holds while AND masks reach at most four slices, and falls to about 85 for full masks (table under Throughput). The limit is per slice: AND gates whose masks include any one slice must stay under about 80 a thousand cycles (eight entries for about 100 cycles each), so masks that all include one common slice lower the rate even when they are narrow.
+The parking buffer has eight entries a slice and every write to a slice holds one from admission until it lands, about 100 cycles for the output of an AND gate at full rate. The AND rate of 111 therefore holds while AND masks reach at most four slices, and falls to about 85 for full masks (table under Throughput). The limit is per slice: AND gates whose masks include any one slice must stay under about 80 a thousand cycles (eight entries for about 100 cycles each), so masks that all include one common slice lower the rate even when they are narrow. The table's figures are those of the project's workload, whose AND gates go ahead of the full-mask gates at the port. Full-mask gates that take a slice's parking entries ahead of its AND gates lower them further.
 
 A write that is due lands ahead of a read in its bank, except in the cycle after a chosen gate lost that bank, so a stream of INPUT labels into one bank delays a ready gate by at most 4n + 2 cycles (n older ready gates, at most 30 cycles), as :doc:`interface` derives. The same held cycles and the destination's other landings count as contention for the exchange's six-cycle latency.
 

@@ -30,7 +30,7 @@ The figures below are release 1.1's, the last release without spares: the layout
 | Global route overflow, router violations | 0 | 0 overflow at both levels (`r20_derivative_trial`); 0 router violations, shorts and opens at both levels (`r22_release_1_1`) | `r20_derivative_trial`, `r22_release_1_1` |
 | DRC and LVS | clean | clean at both levels | `r22_release_1_1` |
 | AND gates per 1,000 cycles | >= 111 | 111.1 | `r22_release_1_1` |
-| Exchange latency | 7 cycles | 4 to 6 cycles in the bench, 6 on the routed legs | `r22_release_1_1` |
+| Exchange latency | 7 cycles | 6 cycles for every pair, in the bench and on the routed legs | `r22_release_1_1` |
 | Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r22_release_1_1` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `r22_release_1_1` |
 | Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice, survivor 104 equivalent), 20 of 20 (cluster) | `r22_release_1_1` |
