@@ -42,16 +42,13 @@ own-checks: layout-checks sim-checks eco-checks
 RELEASE_LOG = $(BUILD)/release_make
 RELEASE_JOBS ?= 6
 RELEASE_SLICE_JOBS ?= 12
-# RELEASE_RECORD=--record makes the release's runs write their figures to runs/signoff.csv, for a base whose figures
-# are first measured by its release run; the record check then has nothing to compare
-RELEASE_RECORD ?=
-RELEASE_FLAGS = --release $(RELEASE_RECORD) -j $(RELEASE_JOBS)
+RELEASE_FLAGS = --release -j $(RELEASE_JOBS)
 RELEASE_LAYOUTS = final-slice gds-slice views-slice final-cluster gds-cluster views-cluster eco-source synth-eco \
   final-eco gds-eco sram-view
 .PHONY: release-layouts release-slice release-cluster release-eco
 release-layouts: $(RELEASE_LAYOUTS)
 release-slice:
-	signoff run signoff/gce_slice.toml --release $(RELEASE_RECORD) -j $(RELEASE_SLICE_JOBS)
+	signoff run signoff/gce_slice.toml --release -j $(RELEASE_SLICE_JOBS)
 release-cluster:
 	signoff run signoff/gce_cluster.toml -D outline=$(OUTLINE) $(RELEASE_FLAGS)
 release-eco:
