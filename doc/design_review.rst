@@ -358,7 +358,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - F4
      - The power grid cut the M1 and M2 rails over the keep-out and its margin (y 197.91 to 219.51 um, and 1 um beside it), but the floorplan split only the rows that touch the keep-out, at its own edges. The clock tree placed a core-clock trunk buffer in such a row, and the cluster's IR read 2.36% VDD and 2.54% VSS against its 1.2% share.
      - serious
-     - One rectangle, the rail cut, gives both: the keep-out plus the grid's 1 um margin, out to the site grid in x and to the middle of a row in y, (192.078, 197.505) to (214.164, 219.915) um. The floorplan splits every row that it crosses (84 rows), and the power step hands the grid that rectangle less one M1 spacing, so the rails end on its edges. The top's spare grid skips the rows so split.
+     - One rectangle, the rail cut, gives both: the keep-out plus the grid's 1 um margin, out to the site grid in x and to the middle of a row in y, which the specification's Derivative outline gives. The floorplan splits every row that it crosses, and the power step hands the grid that rectangle less one M1 spacing, so the rails end on its edges. The top's spare grid skips the rows so split.
      - the cluster floorplan check fails on a copy with the first spare base's rows (``make check-cluster-fault``, in CI) and passes on the new base; ``make row-rails`` on both levels' final layouts, and its fault run on the same copy; the cluster's IR by rail and at the clock cells within their shares
      - passed: the floorplan check and ``make row-rails`` fail on the copy with the first spare base's rows (6,160 sites in 160 rows) and pass on the second base; the cluster's IR is 0.794% on VDD and 0.720% on VSS against its 1.2% share, worst at the slices, and the clock cells over both levels read 1.201% and 1.062% against 1.6% (``r25_second_base``)
    * - F5
@@ -372,10 +372,10 @@ The plan was reviewed against the requirements before design work, by reading al
      - minor
      - For the next base: a partial placement density screen in a ring round the keep-out, and the reserve back at 90%.
      - the cluster's global route with M2 at 90%: its overflow and the tightest area beside the keep-out
-     - not done: release 1.2's second base keeps the 95% reserve and routes with no overflow and no router violation (``r25_second_base``). Open, for the next base
+     - not done: release 1.2's second base and the keep-out base, which changes the keep-out alone, keep the 95% reserve and route with no overflow and no router violation, the keep-out base's tightest area 119% at the keep-out's north-east corner (``r25_second_base``, ``r29_keepout_base``). Open, for the next base
    * - G2
      - In the slice, the rows stop one halo from each bank in the floorplan, and the grid's rail cut uses the banks' own halo in the power step: one figure written in two scripts, held together only by the row-rail check.
      - minor
      - For the next base: both derived from one rectangle per bank, as at the top.
      - ``make row-rails`` on the next base, and its fault case
-     - not done: ``make row-rails`` passes on the second base's slice, so the two figures agree there (``r25_second_base``). Open, for the next base
+     - not done: ``make row-rails`` passes on the second base's slice, which the keep-out base keeps, so the two figures agree there (``r25_second_base``, ``r29_keepout_base``). Open, for the next base

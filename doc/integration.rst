@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page are release 1.1's: the layouts of commit 6e2e739 on the derivative outline, their sign-off runs (run ``r21_derivative_signoff``) and the release run, which rebuilt the same layouts and made the hand-off on them (run ``r22_release_1_1``). Release 1.0's figures, on its larger outline, are in runs ``r16_signoff``, ``r18_handoff`` and ``r19_release`` at commit 5e85e21. Release 1.2 keeps release 1.1's outline, floorplan, pins, bumps and grid, adds spare cells to both levels and carries ECO 1, which makes the offset registers write-only (:doc:`interface`); its figures are in runs ``r23_spare_base`` and ``r24_eco1``, and the section Spare cells and ECO 1 below says what changes for you.
+The garbling cluster ``gce_cluster`` is a hard block for the accelerator's top, which carries four of them. Each cluster holds eight copies of the hardened slice ``gce_slice`` beside a spine of its own logic. The design is built with one hash engine a slice (``ENGINES`` = 1), so a slice finishes one AND gate every 72 core cycles and the cluster 111.1 AND gates a thousand cycles. This page tells you what you receive for both levels, and what you need to place, power, clock, time and test the cluster. The ports and registers are in :doc:`interface`, and the function and sizes behind them in :doc:`spec`. The figures on this page are release 1.3's: the slice of release 1.2 and the cluster on the keep-out base with ECO 1, the layouts of commit 8a0e764, their sign-off runs and own checks (run ``r29_keepout_base``) and the hand-off made on them (run ``r30_release_1_3``). Earlier releases' figures are in their run records, release 1.0's at commit 5e85e21, release 1.1's at d2e466d and release 1.2's at 99ce24f. The section Spare cells and ECO 1 below says what the spares and ECO 1 change for you.
 
 Views
 -----
@@ -102,7 +102,7 @@ The budgets outside the cluster, from the mean arrival, are these.
 
 A slice port has 611 ps outside the slice each way in the functional mode (65% of the period) and 3,000 ps in shift mode. Every input has a ``BUFx4_ASAP7_75t_R`` as its driver and every output a 10 fF load. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
 
-``make handoff-readback`` reads the hand-off netlist, parasitics and constraints of each level, mode and corner back into OpenROAD's timer, the cluster on the slice's abstract and timing views, and compares the slack of every endpoint on a port path with sign-off's own timing. It fails on a difference over 2 ps. The largest difference on the current layouts is 0.002 ps, and ``build/handoff/readback.rst`` holds the table. ``make handoff-faults`` shows that the comparison fails when one delay of a hand-off file is changed by 5 ps, and that each other hand-off check fails on a planted fault.
+``make handoff-readback`` reads the hand-off netlist, parasitics and constraints of each level, mode and corner back into OpenROAD's timer, the cluster on the slice's abstract and timing views, and compares the slack of every endpoint on a port path with sign-off's own timing. It fails on a difference over 2 ps. The largest difference on the current layouts is 0.008 ps, and ``build/handoff/readback.rst`` holds the table. ``make handoff-faults`` shows that the comparison fails when one delay of a hand-off file is changed by 5 ps, and that each other hand-off check fails on a planted fault.
 
 Placement and pins
 ------------------
@@ -127,12 +127,12 @@ The cluster's outline is 609.336 x 381.510 um and the slice's 140.832 x 149.580 
 
 The slice has all 688 signal pins on M5 along its spine edge, which is its north edge in its own frame, at a 0.144 um pitch from x = 4.140 to 106.524 um in the slice's frame. The south row is mirrored about the x axis, so every slice faces the spine. ``pins.txt`` of each level gives the span of every pin group along its edge.
 
-Keep the voltage and process monitor in the keep-out, a 20.034 x 19.980 um box from (193.104, 198.720) to (213.138, 218.700) um in the cluster's frame, a third of the way in from the west edge in the north half of the spine. The cluster has no cells and no routing on M1 to M7 inside it, and no bump above it. Its M8 and M9 meshes pass over it.
+Keep the voltage and process monitor in the keep-out, a 20.034 x 20.250 um box from (193.104, 198.720) to (213.138, 218.970) um in the cluster's frame. It holds the 20 x 20 um square centred at (203.112, 208.7775) um, a third of the way in from the west edge and in the middle of the spine's north half, with each edge rounded outward to the cluster's grid. The cluster has no cells and no routing on M1 to M7 inside it, and no bump above it. Its M8 and M9 meshes pass over it.
 
 Power
 -----
 
-The cluster takes its supply from 84 bumps at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, and none over the keep-out. Each bump is a 4 x 16 um VDD or VSS pin on M9 in the abstract. Their centre lines form 12 columns from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. Sign-off feeds each bump at three points 5 um apart on the M9 strap under it, which ``signoff/gce_cluster.derivative.bumps.toml`` lists (``signoff/gce_cluster.release-1.0.bumps.toml`` for release 1.0's outline). The slice's supply pins are its M6 straps across its whole width, which the cluster's M7 straps reach.
+The cluster takes its supply from 84 bumps at a 50 um pitch in a checkerboard of VDD and VSS, 42 of each, and none over the keep-out. Each bump is a 4 x 16 um VDD or VSS pin on M9 in the abstract. Their centre lines form 12 columns from x = 28.121 to 578.121 um and 7 rows from y = 33.845 to 333.845 um. Sign-off feeds each bump at three points 5 um apart on the M9 strap under it, which ``signoff/gce_cluster.derivative.bumps.toml`` lists (``signoff/gce_cluster.release-1.0.bumps.toml`` for release 1.0's outline). The slice's supply pins are its M6 straps across its whole width, which the cluster's M7 straps reach.
 
 The static IR limit is 3% of the supply at 1.25 times the power-virus power, which is 2.4% at the workload's own power, counted from ideal supplies at the bumps. It is shared as below. The drops of the two levels add, because the slice's grid hangs from the cluster's.
 
@@ -146,19 +146,19 @@ The static IR limit is 3% of the supply at 1.25 times the power-virus power, whi
    * - slice grid
      - 0.6
      - 0.75
-     - 0.523% and 0.519%
+     - 0.407% and 0.342%
    * - cluster grid, from the bumps to the slices' pins
      - 1.2
      - 1.5
-     - 0.876% and 0.718%
+     - 0.798% and 0.711%
    * - left for the chip above the bumps
      - 0.6
      - 0.75
      - 
 
-Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of 1.304% on VDD and 1.226% on VSS at the workload (1.63% and 1.53% at 1.25 times).
+Your grid, bumps and package above the cluster must keep within the part left for the chip if the 3% counts from your supply. At every clock buffer and clock gate the limit is 2% at 1.25 times the power, 1.6% at the workload over both levels, and the worst clock cell sees a drop of 1.204% on VDD and 1.053% on VSS at the workload (1.51% and 1.32% at 1.25 times).
 
-The cluster draws 290.5 mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries 12.3 mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
+The cluster draws 291.8 mW at TT on the power-virus workload, every label bank counted at 3 mW. At 1.25 times that power a bump carries 12.4 mA on average. ``build/handoff/ir/summary.rst`` gives the power by group and the drop of each level and net, and the maps of both levels and nets lie beside it.
 
 Clocks
 ------
@@ -179,7 +179,7 @@ Clocks
      - 10 ns
      - every flip-flop in shift mode
 
-``core_clk`` reaches the eight slices through a balanced trunk from the south edge, and the spine's registers are balanced to the slices' mean insertion delay. ``fab_clk`` has a small tree at the AHB-Lite block. The insertion delay below is the mean arrival at the registers from the clock pin, which the hand-off constraints fold into the port delays.
+``core_clk`` reaches the eight slices through a balanced trunk from the south edge, and the spine's registers are balanced to the slices' mean insertion delay. ``fab_clk`` has a small tree at the AHB-Lite block. The insertion delay below is the late arrival from the clock pin at the register nearest the mean arrival, which the hand-off constraints fold into the port delays (its early arrival goes into the minimum delays).
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +189,15 @@ Clocks
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 446 ps
-     - 330 ps
-     - 265 ps
+     - 469 ps
+     - 348 ps
+     - 282 ps
    * - ``fab_clk``
-     - 303 ps
-     - 227 ps
-     - 185 ps
+     - 289 ps
+     - 215 ps
+     - 176 ps
 
-Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is 44.6 ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
+Skew across the hierarchy is at most 100 ps, measured flat over both levels, and is 28.9 ps at SS on ``core_clk``. Each slice has 13 clock gates and the spine 52, all the kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every gate passes the clock while ``scan_en`` is 1.
 
 Resets
 ------
@@ -333,7 +333,7 @@ Spare cells and ECO 1
 
 From release 1.2 both levels carry spare groups in their base layers, so that a later change can be made on metal and via layers alone: 86 groups a slice and 90 at the top, each with two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer, a scan flip-flop and a clock gate, held by a tie-high and a tie-low cell. Their names start with ``spare_``, and the hand-off lists every spare cell of each level by type and place (``spares.txt``), each marked free or used. The cluster goes out with ECO 1, which took three spares of group ``spare_g007`` (``spare_g007_nand20``, ``spare_g007_inv0`` and ``spare_g007_nor20``); they are marked used, and a later ECO takes free spares only. The spares' outputs are open and their inputs tied, so they have no timing paths; the spare flip-flops and clock gates have their clocks held low and stand outside the scan chains. Your own timing checks may list the spare flip-flops as registers without a clock.
 
-The cluster is handed off with ECO 1, built on the base's routed layout with no cell added, removed, moved or resized: five spares in two groups of the spine were rewired on M1 to M6 and their vias, and M7 to M9 are the base's. The offset registers now read as zero. Scan can still shift the offset out, as the section Test says, so keep scan locked in the field.
+The cluster is handed off with ECO 1, built on the base's routed layout with no cell added, removed, moved or resized: three spares of one group of the spine were rewired, 25 nets were routed again on M1 to M6 and their vias, and M7 to M9 are the base's. The offset registers now read as zero. Scan can still shift the offset out, as the section Test says, so keep scan locked in the field.
 
 Known limits
 ------------

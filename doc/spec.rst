@@ -300,7 +300,7 @@ The plan estimated about 27,000 cells a slice and 16,000 at the top, about 232,0
      - 34,832
      - 7,992
 
-The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate. On release 1.1's derivative outline a slice holds 42,847 cells besides its taps and the top 52,247, so the cluster holds 395,023 (run ``r21_derivative_signoff``). Release 1.2's base holds 44,590 cells a slice and 52,685 at the top besides their taps and their spares, so the cluster holds 409,405, and the spares add 1,204 a slice and 1,260 at the top, 10,892 in all (run ``r23_spare_base``).
+The top synthesizes to 29,764 cells with 9,931 registers, so the cluster holds about 308,000 cells after synthesis, eight slices and the top. As placed, a slice holds 42,514 cells besides its 4,506 taps and four SRAMs, and the top 48,488 besides its taps, of which about 7,100 are repeaters on the nets that cross the slices and about 2,100 hold buffers. The cluster as placed therefore holds 388,600 cells and 32 SRAMs (run ``r16_signoff``), about 1.7 times the plan's estimate. On release 1.1's derivative outline a slice holds 42,847 cells besides its taps and the top 52,247, so the cluster holds 395,023 (run ``r21_derivative_signoff``). The present base holds 43,156 cells a slice and 50,069 at the top besides their taps and their spares, so the cluster holds 395,317, and the spares add 1,204 a slice and 1,260 at the top, 10,892 in all (runs ``r25_second_base`` and ``r29_keepout_base``).
 
 Clocks and modes
 ----------------
@@ -426,11 +426,11 @@ The derivative is 10.9% smaller than release 1.0 at both levels. Its floorplan:
 * Logic. The engine band is as in release 1.0, 89.96 x 29.16 um under a 10.8 um strip along the north edge. The rest of the logic takes the band between the bank pairs and the region above the banks, placed at a density of 0.55 (0.60 at release 1.0, which left two M2 edges over at the first global route).
 * Pins. All 688 signal pins stay on the slice's north edge, the spine edge, on M5 at a 0.144 um pitch (0.192 um at release 1.0), from x = 4.140 to 106.524 um: the command bus and status from 4.140 to 36.396 um, random bits from 37.116 to 37.404, clock, reset and scan from 38.124 to 40.140, the exchange input from 40.860 to 60.156 and output from 60.876 to 81.468, records from 82.188 to 100.908 and colors from 101.628 to 106.524. The cluster's pins stay on their edges at a 0.64 um spacing.
 * Spine. The spine stays 72 um high: its rows are 15.0% full, and its height comes from the 1.6:1 aspect with the slices and from the routes beside the keep-out (M4 70.9%, M6 66.5% in the route check, run ``r20_derivative_trial``).
-* Keep-out. The monitor's keep-out is the box from (193.104, 198.720) to (213.138, 218.700) um, a third of the way in from the west edge in the north half of the spine.
-* Rail cut. The power grid cuts the M1 and M2 rails, and its straps up to M7, over the keep-out and a 1 um margin taken out to the site grid in x and to the middle of a row in y: the box from (192.078, 197.505) to (214.164, 219.915) um. From release 1.2's second base on, the rows stop at the same box, one rectangle for both: the 84 rows from y = 197.37 to 219.78 um end at x = 192.078 um and start again at 214.164 um, so no cell stands on a row whose rails are cut. The cluster's floorplan check and ``make row-rails`` (both levels' final layouts) fail when a row site lies where a rail along its row is cut. Releases 1.1 and 1.2's first base split only the rows that touch the keep-out, at its own edges.
-* Bumps. 84 bumps at a 50 um pitch, 42 of VDD and 42 of VSS in a checkerboard centred on the keep-out, none above it: 12 columns with centre lines from x = 28.121 to 578.121 um and 7 rows from y = 33.710 to 333.710 um. ``signoff/gce_cluster.derivative.bumps.toml`` lists their feed points. The strips along the north and east edges are 47.8 and 31.2 um wide (59 and 52 um at release 1.0), and the north-east corner is 57 um from the nearest bump and 92 um from the nearest VDD bump (122 um at release 1.0).
+* Keep-out. The monitor's keep-out holds the 20 x 20 um square centred a third of the way in from the west edge (x = 203.112 um) and in the middle of the spine's north half (y = 208.7775 um). Its edges are rounded outward, to the site grid (0.054 um) in x and the row grid (0.27 um) in y, which gives the box from (193.104, 198.720) to (213.138, 218.970) um, 20.034 x 20.250 um. The cluster's floorplan check and ``make keepout`` fail when the blockage does not contain the whole square or an edge stands more than 0.3 um outside it.
+* Rail cut. The power grid cuts the M1 and M2 rails, and its straps up to M7, over the keep-out and a 1 um margin taken out to the site grid in x and to the middle of a row in y: the box from (192.078, 197.505) to (214.164, 220.185) um. The rows stop at the same box, one rectangle for both: the 85 rows from y = 197.37 to 220.05 um end at x = 192.078 um and start again at 214.164 um, so no cell stands on a row whose rails are cut. The cluster's floorplan check and ``make row-rails`` (both levels' final layouts) fail when a row site lies where a rail along its row is cut.
+* Bumps. 84 bumps at a 50 um pitch, 42 of VDD and 42 of VSS in a checkerboard centred on the keep-out, none above it: 12 columns with centre lines from x = 28.121 to 578.121 um and 7 rows from y = 33.845 to 333.845 um. ``signoff/gce_cluster.derivative.bumps.toml`` lists their feed points. The strips along the north and east edges are 47.7 and 31.2 um wide, and the north-east corner is 57 um from the nearest bump's centre and 94 um from the nearest VDD bump's.
 
-* IR. The grid is release 1.0's, unchanged. On the workload (run ``r21_derivative_signoff``) the slice drops 0.523% on VDD and 0.519% on VSS (share 0.6%), the cluster 0.876% and 0.718% (share 1.2%), and the worst clock cell 1.304% on VDD and 1.226% on VSS over both levels (limit 1.6%; 1.356% and 1.218% at release 1.0). The plan's estimate of about 1.53%, scaled from release 1.0 by current density, did not come true because the bump array moved with the keep-out: the cluster's worst drop at a slice fell from 6.24 to 5.52 mV, its north-east corner now being 92 um from the nearest VDD bump in place of 122 um. No grid change was needed, so none was made. At 1.25 times the power the static drops scale by 1.25: 1.63% and 1.53% at the clock cells (limit 2%), 1.75% and 1.55% over both levels (limit 3%).
+* IR. The grid is release 1.0's, unchanged. On the workload (run ``r29_keepout_base``) the slice drops 0.407% on VDD and 0.342% on VSS (share 0.6%), the cluster 0.798% and 0.711% (share 1.2%), and the worst clock cell 1.204% on VDD and 1.053% on VSS over both levels (limit 1.6%). At 1.25 times the power the static drops scale by 1.25: 1.51% and 1.32% at the clock cells (limit 2%).
 
 Spare cells
 -----------
@@ -442,7 +442,7 @@ A group holds, side by side in one row, two NAND2x1, two NOR2x1, two INVx2, an A
 The groups sit on a grid over each level's rows, half a pitch in from the core's lower left corner. A row segment that no grid column crosses, such as a bank's pin channel, takes one group at its middle on each grid row.
 
 * Slice. The grid pitch is 12.96 x 12.96 um over the band between the bank pairs, the region above the banks and the banks' pin channels. The engine band is an exclusive region, so its 16 groups join the engines' group, and the band is sized for both at 60%: 89.96 x 29.70 um (29.16 um without spares). Global placement runs at 0.98 times the outline's density (0.539), which leaves the groups their 2% of room.
-* Top. The grid pitch is 20.304 x 10.8 um over the spine's rows, the AHB-Lite block at the middle of its south side included: three rows of 30 groups at y = 167.4, 178.2 and 189.0 um. The rows split at the rail cut (y = 197.37 to 219.78 um) and at the pin edges hold no group, nor do the rows within half a pitch of them, where the top's global route is tightest (117% of what the detailed router can fill, just north-east of the keep-out). The top has no rows in its channels.
+* Top. The grid pitch is 20.304 x 10.8 um over the spine's rows, the AHB-Lite block at the middle of its south side included: three rows of 30 groups at y = 167.4, 178.2 and 189.0 um. The rows split at the rail cut (y = 197.37 to 220.05 um) and at the pin edges hold no group, nor do the rows within half a pitch of them, where the top's global route is tightest (119% of what the detailed router can fill, at the keep-out's north-east corner). The top has no rows in its channels.
 
 .. list-table:: Spare cells by level
    :header-rows: 1
@@ -490,7 +490,7 @@ The groups sit on a grid over each level's rows, half a pitch in from the core's
      - 90
      - 47.0
 
-The spares take 142.9 um2 in the slice, 2.2% of its 6,639.5 um2 of other cells, and 149.6 um2 at the top, 2.0% of 7,383.2 um2 (run ``r25_second_base``). The largest distance is the Manhattan distance from a logic cell's centre to the centre of its nearest group, over every cell but taps, fillers, macros and spares, measured on the final layout: 18.0 um in the slice (a wire-table flip-flop at the west edge above the west banks, at the stated figure to the check's tenth of a micron) and 45.9 um at the top (a flip-flop beside the spine's north pin edge at x = 305.9 um), run ``r25_second_base``; the first spare base read 17.9 and 46.5 um (``r23_spare_base``). The own script ``scripts/check_spares.py`` (``make spares``) reads each level's final DEF and fails when a group count, a count by type or the largest distance is off this table, when an input of a spare, its clock pin included, is off its group's tie nets, or when the output of a spare other than a tie cell is connected; on the ECO's layout the spares that its plan names are passed over (``make spares-eco``). It fails on the slice with the engine band's groups removed, on the top with the groups of its middle, the AHB-Lite block's, removed, and at each level on a copy with one spare flip-flop's clock pin cut off its tie net (``make spares-fault``).
+The spares take 142.9 um2 in the slice, 2.2% of its 6,639.5 um2 of other cells, and 149.6 um2 at the top, 2.1% of 7,198.5 um2 (runs ``r25_second_base`` and ``r29_keepout_base``). The largest distance is the Manhattan distance from a logic cell's centre to the centre of its nearest group, over every cell but taps, fillers, macros and spares, measured on the final layout: 18.0 um in the slice (a wire-table flip-flop at the west edge above the west banks, at the stated figure to the check's tenth of a micron) (run ``r25_second_base``) and 45.5 um at the top (a buffer just north of the keep-out beside the spine's north pin edge, run ``r29_keepout_base``). The own script ``scripts/check_spares.py`` (``make spares``) reads each level's final DEF and fails when a group count, a count by type or the largest distance is off this table, when an input of a spare, its clock pin included, is off its group's tie nets, or when the output of a spare other than a tie cell is connected; on the ECO's layout the spares that its plan names are passed over (``make spares-eco``). It fails on the slice with the engine band's groups removed, on the top with the groups of its middle, the AHB-Lite block's, removed, and at each level on a copy with one spare flip-flop's clock pin cut off its tie net (``make spares-fault``).
 
 The top synthesizes to 29,755 cells of its own before the spares go in (29,813 on the first spare base and 29,764 at release 1.0, each on its own slice views), against 32,000 planned, and the spares add 1,260 placed cells, which stand apart from that count. Counted together they would be 31,015, so the top's room below its planned count (design review, N3) is 3.1% with the spares and 7.0% without.
 
@@ -503,9 +503,9 @@ The offset is the garbler's secret, and in releases 1.0 and 1.1 any master on th
 
 The RTL and bench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-source`` applies to a copy; ``rtl/``, ``tb/`` and the base's flow scripts stay as they are, so make rebuilds the base. In the RTL the read multiplexer returns zero for the four offset words, and the forwarding of a write to a read in the next cycle is kept for the other words alone.
 
-In the netlist the read data register loads the read value on a read and in reset, and the read value's multiplexer deselects every word while the fabric reset is asserted, which gives zero. The ECO gives that multiplexer a reset that is also asserted on a read of an offset word (address bit 4 low): a spare NAND2 of the synchronized reset's inverse and address bit 4 drives it, a spare inverter drives its inverse, one pair beside each of the two places where the multiplexer takes the reset, and the multiplexer's inputs that took the reset or its inverse take these instead. The hold logic and every other register keep the true reset. Bit 0, whose read value does not follow that reset alone, has one more input gated by a spare NOR2. ``flow/eco/plan_offset.py`` finds these inputs by structure from the routed netlist and simulates the result against the change order on 2,048 patterns before it writes the plan, and the sign-off command's equivalence check proves the final netlist equal to the patched RTL's synthesized netlist.
+In the netlist the read data register loads the read value on a read and in reset, and the read value's multiplexer deselects every word while the fabric reset is asserted, which gives zero. The ECO gives that multiplexer a reset that is also asserted on a read of an offset word (address bit 4 low): a spare NAND2 of the synchronized reset's inverse and address bit 4 drives it, a spare inverter drives its inverse, and the multiplexer's inputs that took the reset or its inverse take these instead. The hold logic and every other register keep the true reset. Bit 0, whose read value does not follow that reset alone, has one more input gated by a spare NOR2. ``flow/eco/plan_offset.py`` finds these inputs by structure from the routed netlist and simulates the result against the change order on 2,048 patterns before it writes the plan, and the sign-off command's equivalence check proves the final netlist equal to the patched RTL's synthesized netlist.
 
-The ECO is a scripted stage on the routed base database (``make final-eco gds-eco``): the plan rewires five spares in two groups, each beside the gates that it serves, and their tie nets, with no cell added, removed, moved or resized. The changed nets are routed in a scratch session in which every other net is held as special wiring, and their wiring is spliced into the patched DEF, whose every other line stays byte-identical. They are routed on M2 to M6, since two of the nets that gain or lose a pin already reach M6 and are routed again whole; M7 to M9 and their vias stay as they were. Run ``r24_eco1`` records the spares, nets, layers and figures.
+The ECO is a scripted stage on the routed base database (``make final-eco gds-eco``). On the present base the plan rewires three spares of one group beside the gates that they serve, seven inputs and the group's tie nets, with no cell added, removed, moved or resized. The changed nets are routed in a scratch session in which every other net is held as special wiring. Where the router leaves faults that further calls do not close, the held nets with metal within 0.3 um of a fault, on its layer or the next, are released and routed again with the changed nets, if they stay on the ECO's layers and carry no clock (15 nets on the present base). The new wiring is spliced into the patched DEF, whose every other line stays byte-identical. The nets are routed on M2 to M6, since two of the nets that gain or lose a pin already reach M6 and are routed again whole, and M7 to M9 and their vias stay as they were. Run ``r29_keepout_base`` records the spares, nets, layers and figures.
 
 Known limits
 ------------

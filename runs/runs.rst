@@ -296,3 +296,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 6,782.4 (slice), 7,532.8 (cluster)
+   * - ``r29_keepout_base``
+     - cluster
+     - 8a0e764 (layouts), d2919ad (record)
+     - the keep-out base: the box holds the whole 20 x 20 um square, own checks seen failing on release 1.2's box; ECO 1 carried onto it with 15 held nets released beside six route faults; whole sign-off with --record: SIGNOFF PASS gce_slice (29 passed, record 22 of 22), gce_cluster (29 passed) and gce_cluster_eco (30 passed); own checks passed
+     - +75.0 (cluster), +76.2 (ECO 1)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,348.0 (cluster)

@@ -2,43 +2,97 @@
 
 Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It garbles boolean circuits with the three-halves scheme: XOR and NOT gates are free, and an AND gate costs six Keccak-p[1600,12] hash calls and yields an output label and a 192-bit ciphertext with five control bits. Eight identical slices (`gce_slice`, a hardened partition with four 256x128 SRAMs and one hash engine each) sit under a top (`gce_cluster`) that steers descriptors, exchanges labels between slices, merges the garbled records and holds the AHB-Lite registers. The design is built in ASAP7 for 1.0625 GHz at SS, 0.63 V and 100 C.
 
-![Routed cluster](runs/cluster_small_1_1.png)
+![Routed cluster](runs/cluster_routed_1_3.png)
 
-The routed cluster of release 1.1: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps of both levels at the power-virus load are `runs/ir_*_1_1.png`. Release 1.0's pictures keep their names without the suffix.
+The routed cluster of release 1.3: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps at the power-virus load are `runs/ir_slice_*_1_2.png` (the slice, unchanged since release 1.2) and `runs/ir_cluster_*_1_3.png`. Earlier releases' pictures carry their release in the name.
 
-Release 1.2 adds spare cells to the base of both levels and ECO 1, which makes the global offset write-only, as a metal-only ECO on the routed cluster. It is **released** (commit 99ce24f, tag `v1.2`): `make release`, run alone on a fresh clone of commit 9f4cba6 with an empty build folder, rebuilt every layout, and the sign-off command in its release form ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1, with nothing open or pending, in both modes at both corners, with the static IR limits met under the power-virus load; the own checks passed on the same layouts, and the hand-off, with the cluster from ECO 1's layout and each level's spare list, read back within tolerance of sign-off's timing (`runs/r28_release_1_2.rst`). See [Release 1.2](#release-12). Release 1.1 (commit d2e466d, tag `v1.1`) is **signed off** on the derivative outline, 10.9% smaller than release 1.0's at both levels with the RTL of release 1.0: `make release`, run on a clean checkout of commit 6e2e739 with an empty build folder, rebuilt both levels to GDS, and the sign-off command in its release form ended SIGNOFF PASS on the slice and on the cluster, with nothing open, in both modes at both corners, with the static IR limits met under the power-virus load; the project's own checks passed on the same layouts, and the hand-off views read back within tolerance of sign-off's timing (`runs/r22_release_1_1.rst`). Release 1.0 stays rebuildable from its commit 5e85e21 (tag `v1.0`). The RTL is frozen at commit a6624fd (unchanged since 3ea6397). See [Release 1.1](#release-11) and [Release 1.0](#release-10).
+Release 1.3 is the cluster on a new base whose monitor keep-out holds the whole 20 x 20 um square at its stated place, with ECO 1 carried onto it; the slice, the RTL and the outline are release 1.2's. It is **signed off**: on the layouts of commit 8a0e764, whole runs of the sign-off command ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1 in both modes at both corners, with the static IR limits met under the power-virus load and nothing pending, the own checks passed on the same layouts, and the hand-off from ECO 1's layout read back within 0.008 ps of sign-off's timing (`r29_keepout_base`). See [Release 1.3](#release-13). Release 1.2 (commit 99ce24f, tag `v1.2`), release 1.1 (commit d2e466d, tag `v1.1`) and release 1.0 (commit 5e85e21, tag `v1.0`) stay rebuildable from their commits. The RTL is frozen at commit a6624fd (unchanged since 3ea6397); ECO 1's RTL change is a patch on a copy.
 
 ## Targets
 
-The figures below are release 1.1's, the last release without spares: the layouts of commit 6e2e739 on the derivative outline, rebuilt by the release run `r22_release_1_1` (first signed off in `r21_derivative_signoff`, whose layouts are byte-identical). Release 1.2's figures are in its section below, and release 1.0's in its section and in `r19_release`.
+The figures below are those of the layouts of commit 8a0e764, the slice unchanged from release 1.2, the cluster on the keep-out base and the cluster with ECO 1, which is the one handed off. They come from the whole sign-off runs and the own checks of `r29_keepout_base`; where the cluster with ECO 1 differs from the base, both are given. Earlier releases' figures are in their sections and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +20.2 ps | `r22_release_1_1` |
-| Hold at FF, both modes, slice | slack >= 0 | +10.5 ps | `r22_release_1_1` |
-| Setup at SS, both modes, cluster | slack >= 0 | +86.8 ps | `r22_release_1_1` |
-| Hold at FF, both modes, cluster | slack >= 0 | +8.4 ps | `r22_release_1_1` |
-| Flat timing across both levels | slack >= 0 | setup +57.2 ps at SS, hold +8.3 ps at FF | `r22_release_1_1` |
-| Clock skew across the hierarchy | 100 ps | 44.6 ps at SS over 73,418 core registers | `r22_release_1_1` |
-| Static IR, slice | 0.6% | 0.523% (VDD), 0.519% (VSS) | `r22_release_1_1` |
-| Static IR, cluster | 1.2% | 0.876% (VDD), 0.718% (VSS) | `r22_release_1_1` |
-| Static IR at clock cells, both levels | 1.6% | 1.304% (VDD), 1.226% (VSS) | `r22_release_1_1` |
-| Power at the workload | | 34.0 mW a slice, 290.5 mW the cluster (estimates, SRAMs at 3 mW) | `r22_release_1_1` |
-| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r22_release_1_1` |
-| SLVT share | 28% of cells | 4.90% over the whole cluster | `r22_release_1_1` |
-| Slice utilization at the floorplan | the stated outline's band, 53 to 57% (48% start at release 1.0) | 54.9% | `r22_release_1_1` |
-| Global route overflow, router violations | 0 | 0 overflow at both levels (`r20_derivative_trial`); 0 router violations, shorts and opens at both levels (`r22_release_1_1`) | `r20_derivative_trial`, `r22_release_1_1` |
-| DRC and LVS | clean | clean at both levels | `r22_release_1_1` |
-| AND gates per 1,000 cycles | >= 111 | 111.1 | `r22_release_1_1` |
-| Exchange latency | 7 cycles | 6 cycles for every pair, in the bench and on the routed legs | `r22_release_1_1` |
-| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r22_release_1_1` |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r22_release_1_1` |
-| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice, survivor 104 equivalent), 20 of 20 (cluster) | `r22_release_1_1` |
-| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r22_release_1_1` |
-| Die area, slice | at most 24,123 um2 (release 1.0's outline as a ceiling) | 21,065.7 um2 (140.832 x 149.580 um), the stated outline | `r22_release_1_1` |
-| Die area, cluster | at most 260,955 um2 (release 1.0's outline as a ceiling) | 232,467.8 um2 (609.336 x 381.510 um), the stated outline | `r22_release_1_1` |
-| Outline | 1.6:1 | cluster 609.336 x 381.510 um (1.597:1) | `r22_release_1_1` |
-| Cells, cluster | about 232,000 | 308,348 after synthesis, buffers and ties aside, 395,023 placed (8 x 42,847 and 52,247, without taps and fill) | `r22_release_1_1` |
+| Setup at SS, both modes, slice | slack >= 0 at 941 ps | +21.6 ps | `r29_keepout_base` |
+| Hold at FF, both modes, slice | slack >= 0 | +10.8 ps | `r29_keepout_base` |
+| Setup at SS, both modes, cluster | slack >= 0 | +75.0 ps, with ECO 1 +76.2 ps | `r29_keepout_base` |
+| Hold at FF, both modes, cluster | slack >= 0 | +7.8 ps | `r29_keepout_base` |
+| Flat timing across both levels | slack >= 0 | setup +56.7 ps at SS, hold +5.9 ps at FF | `r29_keepout_base` |
+| Clock skew across the hierarchy | 100 ps | 28.9 ps at SS over 73,418 core registers | `r29_keepout_base` |
+| Static IR, slice | 0.6% | 0.407% (VDD), 0.342% (VSS) | `r29_keepout_base` |
+| Static IR, cluster | 1.2% | 0.798% (VDD), 0.711% (VSS) | `r29_keepout_base` |
+| Static IR at clock cells, both levels | 1.6% | 1.204% (VDD), 1.053% (VSS) | `r29_keepout_base` |
+| Power at the workload | | 34.23 mW a slice, 291.8 mW the cluster (estimates, SRAMs at 3 mW) | `r29_keepout_base` |
+| SRAM power for IR | 3.0 mW each | 3.0000 mW each | `r29_keepout_base` |
+| SLVT share | 28% of cells | 5.39% over the whole cluster | `r29_keepout_base` |
+| Slice utilization at the floorplan | the stated outline's band, 53 to 57% | 54.9% | `r29_keepout_base` |
+| Global route overflow, router violations | 0 | 0 overflow and 0 router violations at both levels and in ECO 1's route | `r29_keepout_base` |
+| DRC and LVS | clean | clean at both levels and with ECO 1 | `r29_keepout_base` |
+| Monitor keep-out | 20 x 20 um, no cells and no routing below M8, no bump above | a 20.034 x 20.250 um box holding the whole square; 0 cells and 0 shapes on M1 to M7 inside, no bump above | `r29_keepout_base` |
+| AND gates per 1,000 cycles | >= 111 | 111.1 | `r29_keepout_base` |
+| Exchange latency | 7 cycles | 6 cycles for every pair, in the bench and on the routed legs | `r29_keepout_base` |
+| Power-virus bank occupancy | every bank busy (not reachable, see the specification) | 11.6%, with 2.38 exchange beats a cycle | `r29_keepout_base` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `r29_keepout_base` |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control | 30 of 30 at both; 19 of 20 (slice, survivor 104 equivalent), 20 of 20 (cluster) | `r29_keepout_base` |
+| Scan chains under 2,000 flip-flops | 2,000 | 54 chains, longest 1,897, all flushed intact | `r29_keepout_base` |
+| Die area, slice | at most 24,123 um2 (release 1.0's outline as a ceiling) | 21,065.7 um2 (140.832 x 149.580 um), the stated outline | `r29_keepout_base` |
+| Die area, cluster | at most 260,955 um2 (release 1.0's outline as a ceiling) | 232,467.8 um2 (609.336 x 381.510 um), the stated outline | `r29_keepout_base` |
+| Outline | 1.6:1 | cluster 609.336 x 381.510 um (1.597:1) | `r29_keepout_base` |
+| Cells, cluster | about 232,000 | 308,339 after synthesis, buffers and ties aside; 395,317 placed (8 x 43,156 and 50,069, without taps, fill and spares) | `r29_keepout_base` |
+
+## Release 1.3
+
+Release 1.3 mends the cluster's monitor keep-out. Its floorplan had rounded each edge of the 20 x 20 um square to the nearest grid point, so the box was 20.034 x 19.980 um and the square's north edge lay 0.0775 um outside it, and the own keep-out and floorplan checks, which allowed each side or edge a tolerance either way, passed it. Now each edge rounds outward: the keep-out is the box from (193.104, 198.720) to (213.138, 218.970) um, 20.034 x 20.250 um, which holds the whole square at its stated centre (203.112, 208.7775) um. The rail cut, the 85 rows that stop at it, the spare grid and the bump array follow from the box (specification, Derivative outline). Both checks now fail when the blockage does not contain the square or a side is shorter than 20 um, and each is seen to fail on release 1.2's box.
+
+* New base. The cluster is built again from its floorplan to GDS, with the RTL, outline, pins and flow settings of release 1.2. The slice is release 1.2's, its final DEF byte-identical.
+* ECO 1 on the new base. The plan takes the same three spares of group `spare_g007`. The held route of its ten changed nets first stopped with six faults at the NAND2's pins, so the route now releases the held nets beside faults that further router calls do not close and routes them again with the changed nets (15 nets here, 25 routed in all). M7 to M9 and the cells stay as the base has them.
+
+Release 1.3 is signed off on the layouts of commit 8a0e764 (`r29_keepout_base`). The slice's whole run went alone and passed its record check unchanged, and the cluster's and the ECO's whole runs went side by side with `--record`, which wrote their figures to `runs/signoff.csv`:
+
+    SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gce_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS gce_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The own checks passed on the same build, on the base and on the ECO's layout, and the hand-off (the slice from its base, the cluster from ECO 1's layout, each with its spare list, the cluster's marking the three spares that ECO 1 uses) read back within 0.008 ps of sign-off's timing at every port endpoint in both modes at SS, TT and FF, with its six fault cases caught.
+
+| Figure | Release 1.2 (`r28_release_1_2`) | Keep-out base (`r29_keepout_base`) | Keep-out base with ECO 1 (`r29_keepout_base`) |
+|---|---|---|---|
+| Keep-out box | 20.034 x 19.980 um, the square's north edge outside it | 20.034 x 20.250 um, holding the square | the base's |
+| Rows split at the rail cut | 84 | 85 | the base's |
+| The top's cells as placed, spares apart, and their area | 52,052, 7,383.2 um2 | 50,069, 7,198.5 um2 | the base's |
+| Largest distance to a spare group, slice and top (stated 18.0 and 47.0 um) | 18.0 and 45.9 um | 18.0 and 45.5 um | the base's |
+| Setup at SS, cluster | +88.1 ps | +75.0 ps | +76.2 ps |
+| Hold at FF, cluster | +9.1 ps | +7.8 ps | +7.8 ps |
+| IR, cluster, VDD and VSS (share 1.2%) | 0.794%, 0.720% | 0.798%, 0.711% | 0.798%, 0.711% |
+| IR at the clock cells over both levels (limit 1.6%) | 1.201%, 1.062% | 1.204%, 1.053% | 1.204%, 1.053% |
+| Flat timing, setup at SS and hold at FF | +56.7 ps, +9.3 ps | +56.7 ps, +5.9 ps | +56.7 ps, +5.9 ps |
+| Skew at SS across the hierarchy | 30.7 ps | 28.9 ps | 28.9 ps |
+| Power at the workload, cluster | 293.0 mW | 291.8 mW | 291.8 mW |
+| ECO: cells added, removed, moved, resized | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| ECO: nets routed again | 10 | | 25 (10 changed, 15 released beside them); M7 to M9 frozen, 9 of 9 frozen items unchanged |
+
+The slice's figures are release 1.2's at every row (setup +21.6 ps, hold +10.8 ps, IR 0.407% and 0.342%, 34.23 mW).
+
+Power at the workload (`test=workload,seed=11`, mode func, TT), by group and kind, from the sign-off runs' power reports (`make power-breakdown`; the whole table is `runs/r29_power_breakdown.rst`). The label banks' power is the 3.0 mW that the limits state for each SRAM, plus what the timer gives their pins; each slice counts at the top with its own run, 34.23 mW. The cluster with ECO 1 equals the base in every group.
+
+| Group | Slice, internal / switching / leakage (mW) | Slice total (mW) | Top's own cells, internal / switching / leakage (mW) | Top total (mW) |
+|---|---|---|---|---|
+| Registers | 8.994 / 1.011 / 0.022 | 10.03 (29.3%) | 7.688 / 0.395 / 0.029 | 8.11 (45.2%) |
+| Clock network | 1.479 / 2.543 / 0.002 | 4.02 (11.8%); 474 buffers, 13 clock gates | 1.830 / 2.864 / 0.006 | 4.70 (26.2%); 774 buffers, 52 clock gates |
+| Combinational logic | 2.927 / 5.131 / 0.075 | 8.13 (23.8%) | 1.483 / 3.578 / 0.065 | 5.13 (28.6%) |
+| Label banks | 0.000 / 0.044 / 0.000, and 12.000 stated | 12.04 (35.2%) | none at the top | 0 |
+| Level | 13.400 / 8.729 / 0.099, and 12.000 stated | 34.23 | 11.001 / 6.837 / 0.099 | 17.94, and 8 slices at 34.23: 291.8 |
+
+Closed in release 1.3: the keep-out that holds the whole 20 x 20 um square, with both own checks holding it and their fault cases on release 1.2's box; the new base of the cluster and ECO 1 on it; the whole sign-off of the slice, the cluster and the cluster with ECO 1 in both modes at both corners with the IR limits met under the power-virus load; the own checks on the base and on the ECO's layout; the hand-off from ECO 1's layout with its read-back and fault cases.
+
+Open after release 1.3, each with its reason:
+
+* The slice's largest distance to a spare group is 18.0 um against the stated 18.0 um, at the check's tenth of a micron: the spare grid leaves no margin there, so a slice whose logic moves by a row could fail the check. The top's is 45.5 um against 47.0 um, just north of the keep-out.
+* G1 (design review): the top's global route is clear only with M2 keeping 95% of its tracks for the router (was 90%), and its tightest area is 119% at the keep-out's north-east corner, where every route on M1 to M7 bends round the keep-out. A placement density screen in a ring round the keep-out, with the reserve back at 90%, is for the next base.
+* G2 (design review): in the slice, the row cut around each bank (the taps' halo in the floorplan) and the grid's rail cut (the banks' macro grid halo) are the same 1 um written in two scripts, not one rectangle as at the top; `make row-rails` holds them together on this base. One rectangle per bank is for the next base.
+* The cluster's hold at FF is +7.8 ps in sign-off and +5.9 ps in flat timing, against +9.1 and +9.3 ps on release 1.2's base, on a register-to-register scan path in the record merge; it meets the limit and was not repaired further.
+* Release 1.1's open items stand: the second derivative outline at 60% was built only to global route, where 2 M2 edges stayed over, and its IR was not measured; the slice leaves a strip about 10 um wide empty along its east edge above its east banks; and release 1.0's open items below (cell count against the plan's estimate, six scan chains a level, the known limits of the function, one equivalent mutant at the slice, bank occupancy of the power virus, the top's room below its planned cells).
 
 ## Release 1.2
 
@@ -180,12 +234,12 @@ To rebuild release 1.0's hand-off from the committed files, check out commit 5e8
 
 ## Status
 
-Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2, with spare cells in both levels and ECO 1 on the routed cluster, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r25_second_base`, `r26_eco1_second_base`, `r28_release_1_2`), and the power breakdown of both levels is measured (`runs/r28_power_breakdown.rst`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2, with spare cells in both levels and ECO 1 on the routed cluster, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r25_second_base`, `r26_eco1_second_base`, `r28_release_1_2`), and the power breakdown of both levels is measured (`runs/r28_power_breakdown.rst`). Release 1.3, the cluster on the keep-out base with ECO 1, is signed off whole at all three configurations with the own checks and the hand-off (`r29_keepout_base`).
 
 Open, and written down where they belong:
 
-* Release 1.2's open items, each with its reason, are in [Release 1.2](#release-12): the slice's largest spare distance at its stated figure, G1 (the top's M2 track reserve at 95%) and G2 (the slice's row cut and rail cut in two scripts).
-* The cluster holds 395,023 cells as placed in release 1.1 (388,600 in release 1.0) against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
+* Release 1.3's open items, each with its reason, are in [Release 1.3](#release-13): the slice's largest spare distance at its stated figure, G1 (the top's M2 track reserve at 95%), G2 (the slice's row cut and rail cut in two scripts) and the cluster's smaller hold margin at FF.
+* The cluster holds 395,317 cells as placed in release 1.3 (395,023 in release 1.1, 388,600 in release 1.0), spares apart, against the plan's estimate of 232,000, at the smaller of the two engine counts that the requirements allow. Nothing was added or removed to approach the estimate (specification, Size).
 * Each level has six scan chains, not the plan's four, because four chains of a slice would hold 1,998 flip-flops each and the top needs five on `core_clk` (specification, Test).
 * Known limits of the function (parking entries bound the AND rate for masks wider than four slices, one random bit serves both dicing coefficients, a read waits up to 4n + 2 cycles behind landing writes) are in the specification's Known limits and three-halves sections.
 * One mutant survives at the slice, 104 in the hash scheduler, which is equivalent (the argument is in the design review, L5).
@@ -195,7 +249,7 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. A clean clone of the release commit 99ce24f (tag `v1.2`) with an empty home folder and `CI=true`, alone on the machine, passed in 781 s (13.0 minutes), with a memory peak of 29.9 GB while the slice's and the cluster's bench runs and the layout steps went side by side; the ECO's lane, the slice's bench run (224 s) and then the ECO's (491 s), is the longest part (`r28_release_1_2`). The landing of 9f4cba6, with the ECO's bench checks after both levels', had taken 1,631 s. The floorplan step now also fails the cluster with the first spare base's rows, and the flow fault cases cut a spare flip-flop's clock pin.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. A clean clone of release 1.2's commit 99ce24f (tag `v1.2`) with an empty home folder and `CI=true`, alone on the machine, passed in 781 s (13.0 minutes), with a memory peak of 29.9 GB while the slice's and the cluster's bench runs and the layout steps went side by side; the ECO's lane, the slice's bench run (224 s) and then the ECO's (491 s), is the longest part (`r28_release_1_2`). The floorplan check's fault cases are the cluster one site wider, with the first spare base's rows, and with its keep-out a row short or a row low; the flow fault cases also cut a spare flip-flop's clock pin.
 
 Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.2's took 148 minutes on 8 threads alone on the machine, with a memory peak of 42.7 GB of 47, `r28_release_1_2`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
