@@ -85,7 +85,7 @@ The held route now releases the held nets with metal within 0.3 um of a fault le
    splice: 10 changed nets, 15 released nets routed again beside them
    splice: 2661477 lines outside the changed nets, NETS, SPECIALNETS and COMPONENTS included, are byte-identical to build/gce_cluster_eco/1_patched.def
 
-The 25 nets use M1 to M6 and V1 to V5; before the ECO the released nets ran on M1 to M3 (four nets), M1 to M4 (one), M1 to M5 (two) and M1 to M6 (eight), and after it on M1 to M3 (five), M1 to M4 (one), M1 to M5 (three) and M1 to M6 (six). ``net6908``, with 65 pins, is the largest of them. ``runs/eco1_routes_1_3.png`` marks the 25 nets.
+The 25 nets use M1 to M6 and V1 to V5; before the ECO the released nets ran on M1 to M3 (four nets), M1 to M4 (one), M1 to M5 (two) and M1 to M6 (eight), and after it on M1 to M3 (five), M1 to M4 (one), M1 to M5 (three) and M1 to M6 (six). ``net6908``, with 65 pins, is the largest of them. ``runs/eco1_routes_1_3.png`` marks the 25 nets. The splice's checks on the released nets were seen to fail once by hand, on a released list that names a changed net (``names changed nets``) and on a held-route DEF in which the released net ``net7046`` lost a pin (``released net net7046 has other pins or properties``); neither stands as a fault case of the build.
 
 Sign-off
 --------
