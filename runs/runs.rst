@@ -306,3 +306,13 @@ One row for each run that reached a stage worth keeping. Timing is in ps at the 
      - 0
      - 0
      - 7,348.0 (cluster)
+   * - ``r30_release_1_3``
+     - both
+     - d2919ad
+     - make release on a fresh clone: every layout rebuilt byte-identical to the record runs', SIGNOFF PASS gce_slice (29 passed), gce_cluster (30 passed) and gce_cluster_eco (31 passed) in the release form with their record checks, own checks passed, hand-off read back within 0.008 ps, 6 hand-off faults caught; 142 minutes, memory peak 42.9 GB
+     - +21.6 (slice), +75.0 (cluster), +76.2 (ECO 1)
+     - 0
+     - +10.8 (slice), +7.8 (cluster)
+     - 0
+     - 0
+     - 6,782.4 (slice), 7,348.0 (cluster)

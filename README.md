@@ -6,11 +6,11 @@ Eupheme-GCE is one garbling cluster of a two-party computation accelerator. It g
 
 The routed cluster of release 1.3: four slices in each row (drawn as their abstracts), the spine between them with descriptor steering at the west end, the exchange hub in the middle and the record merge at the east end, and the monitor's keep-out as the dark square in the spine's north half. The routed slice is in `runs/slice_routed_1_1.png`, with its two pairs of label banks on the south edge and the logic band between them, and the IR maps at the power-virus load are `runs/ir_slice_*_1_2.png` (the slice, unchanged since release 1.2) and `runs/ir_cluster_*_1_3.png`. Earlier releases' pictures carry their release in the name.
 
-Release 1.3 is the cluster on a new base whose monitor keep-out holds the whole 20 x 20 um square at its stated place, with ECO 1 carried onto it; the slice, the RTL and the outline are release 1.2's. It is **signed off**: on the layouts of commit 8a0e764, whole runs of the sign-off command ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1 in both modes at both corners, with the static IR limits met under the power-virus load and nothing pending, the own checks passed on the same layouts, and the hand-off from ECO 1's layout read back within 0.008 ps of sign-off's timing (`r29_keepout_base`). See [Release 1.3](#release-13). Release 1.2 (commit 99ce24f, tag `v1.2`), release 1.1 (commit d2e466d, tag `v1.1`) and release 1.0 (commit 5e85e21, tag `v1.0`) stay rebuildable from their commits. The RTL is frozen at commit a6624fd (unchanged since 3ea6397); ECO 1's RTL change is a patch on a copy.
+Release 1.3 is the cluster on a new base whose monitor keep-out holds the whole 20 x 20 um square at its stated place, with ECO 1 carried onto it; the slice, the RTL and the outline are release 1.2's. It is **released** (tag `v1.3`, on the commit that records its release run): `make release`, run on a fresh clone of commit d2919ad with an empty build folder, rebuilt every layout byte-identical to the record runs', and the sign-off command in its release form ended SIGNOFF PASS on the slice, the cluster and the cluster with ECO 1, with nothing open or pending, in both modes at both corners, with the static IR limits met under the power-virus load; the own checks passed on the same layouts, and the hand-off from ECO 1's layout read back within 0.008 ps of sign-off's timing (`r29_keepout_base`, `r30_release_1_3`). See [Release 1.3](#release-13). Release 1.2 (commit 99ce24f, tag `v1.2`), release 1.1 (commit d2e466d, tag `v1.1`) and release 1.0 (commit 5e85e21, tag `v1.0`) stay rebuildable from their commits. The RTL is frozen at commit a6624fd (unchanged since 3ea6397); ECO 1's RTL change is a patch on a copy.
 
 ## Targets
 
-The figures below are those of the layouts of commit 8a0e764, the slice unchanged from release 1.2, the cluster on the keep-out base and the cluster with ECO 1, which is the one handed off. They come from the whole sign-off runs and the own checks of `r29_keepout_base`; where the cluster with ECO 1 differs from the base, both are given. Earlier releases' figures are in their sections and run records.
+The figures below are those of the layouts of commit 8a0e764, the slice unchanged from release 1.2, the cluster on the keep-out base and the cluster with ECO 1, which is the one handed off. They come from the whole sign-off runs and the own checks of `r29_keepout_base`, and hold for the release run `r30_release_1_3`, whose layouts are byte-identical; where the cluster with ECO 1 differs from the base, both are given. Earlier releases' figures are in their sections and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,6 +55,16 @@ Release 1.3 is signed off on the layouts of commit 8a0e764 (`r29_keepout_base`).
     SIGNOFF PASS gce_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The own checks passed on the same build, on the base and on the ECO's layout, and the hand-off (the slice from its base, the cluster from ECO 1's layout, each with its spare list, the cluster's marking the three spares that ECO 1 uses) read back within 0.008 ps of sign-off's timing at every port endpoint in both modes at SS, TT and FF, with its six fault cases caught.
+
+Release 1.3 is **released**. `make release THREADS=8` on a fresh clone of commit d2919ad, which carries the record rows, with an empty build folder, rebuilt every layout byte-identical to the record runs' and ended `release: PASS` in 142 minutes, with a memory peak of 42.9 GB of 47 (`r30_release_1_3`):
+
+    SIGNOFF PASS gce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gce_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gce_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    readback: PASS, tables in build/handoff
+    handoff-faults: 6 caught, 0 missed
+
+Each record check matched the record runs' figures (22 of 22, 23 of 23, 23 of 23), and every own check passed on the release build.
 
 | Figure | Release 1.2 (`r28_release_1_2`) | Keep-out base (`r29_keepout_base`) | Keep-out base with ECO 1 (`r29_keepout_base`) |
 |---|---|---|---|
@@ -234,7 +244,7 @@ To rebuild release 1.0's hand-off from the committed files, check out commit 5e8
 
 ## Status
 
-Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2, with spare cells in both levels and ECO 1 on the routed cluster, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r25_second_base`, `r26_eco1_second_base`, `r28_release_1_2`), and the power breakdown of both levels is measured (`runs/r28_power_breakdown.rst`). Release 1.3, the cluster on the keep-out base with ECO 1, is signed off whole at all three configurations with the own checks and the hand-off (`r29_keepout_base`).
+Closed: the specification, interface, ordering models and review table (`doc/`), the reference model (`model/`), the full RTL at one engine, frozen (`rtl/`), the self-checking testbench with the power-virus workload (`tb/`), the Murphi models of the ordering rules (`make model`), both levels from RTL to GDS with their hand-off views, timing and IR reports and the read-back of the hand-off constraints (`make handoff`), a whole SIGNOFF PASS at each level in the sign-off command's release form with the frozen outlines in the limits, the project's own checks, and release 1.0 (`make release`, `r19_release`), and release 1.1 on the derivative outline, which takes back the slice's empty bands beside its bank row (`r20_derivative_trial`, `r21_derivative_signoff`, `r22_release_1_1`). Release 1.2, with spare cells in both levels and ECO 1 on the routed cluster, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r25_second_base`, `r26_eco1_second_base`, `r28_release_1_2`), and the power breakdown of both levels is measured (`runs/r28_power_breakdown.rst`). Release 1.3, the cluster on the keep-out base with ECO 1, is released: its release run on a fresh clone ended SIGNOFF PASS at all three configurations in the release form, with the own checks and the hand-off on the same build (`r29_keepout_base`, `r30_release_1_3`).
 
 Open, and written down where they belong:
 
@@ -249,9 +259,9 @@ Open, and written down where they belong:
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. A clean clone of release 1.2's commit 99ce24f (tag `v1.2`) with an empty home folder and `CI=true`, alone on the machine, passed in 781 s (13.0 minutes), with a memory peak of 29.9 GB while the slice's and the cluster's bench runs and the layout steps went side by side; the ECO's lane, the slice's bench run (224 s) and then the ECO's (491 s), is the longest part (`r28_release_1_2`). The floorplan check's fault cases are the cluster one site wider, with the first spare base's rows, and with its keep-out a row short or a row low; the flow fault cases also cut a spare flip-flop's clock pin.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-tests and their faults, the unit benches (the hash engine, the slice smoke bench and the slice order bench), the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the slice flow through global placement with the equivalence check of its netlist, the early sign-off of both levels, the floorplan check, and the outline checks with their fault runs (the layouts one grid step off the stated outline and on release 1.0's, and the specification against the outline table), and the sign-off command's bench, mutants and coverage checks on the copy of the RTL and bench that ECO 1's patches make. It builds the default outline, the derivative of release 1.1, with the spares of release 1.2. The bench checks run beside the layout steps, in two lanes so that at most two bench runs go at once: the cluster's in one, the slice's and then the ECO's in the other. A clean clone of commit 63568ed with an empty home folder and `CI=true` passed in 1,094 s (18.2 minutes) beside the release run's own checks and hand-off, with a memory peak of 31.6 GB over both (`r30_release_1_3`); alone on the machine, release 1.2's commit 99ce24f had passed in 781 s, the ECO's lane, the slice's bench run and then the ECO's, the longest part (`r28_release_1_2`). The floorplan check's fault cases are the cluster one site wider, with the first spare base's rows, and with its keep-out a row short or a row low; the flow fault cases also cut a spare flip-flop's clock pin.
 
-Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.2's took 148 minutes on 8 threads alone on the machine, with a memory peak of 42.7 GB of 47, `r28_release_1_2`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
+Other targets: `make model` (the Murphi models of the ordering rules, which need Rumur; outside CI), `make model-selftest` (the reference model's self-tests), `make sizes-slice` (the slice's cells by unit), `make final-slice gds-slice views-slice` (the slice to GDS and its views), `make route-cluster` (the cluster through its global-route check), `make final-cluster gds-cluster views-cluster` (the cluster to GDS and its views), `make handoff` (both levels' GDS, netlists, parasitics, LEF, Liberty and resolved SDC, timing and IR reports, and the read-back, in `build/handoff`), `make layout-checks sim-checks` (the project's own checks), `make spares` and `make row-rails` (the spare check and the rows against their rails), `make power-breakdown` (both levels' power at the workload by group and kind, from the sign-off runs' power reports), `make eco-source eco-bench` (ECO 1's patched copy and its bench), `make final-eco gds-eco` (ECO 1 on the routed cluster), `make signoff` (every level to GDS and ECO 1, the sign-off command on each, then the own checks), and `make release` (every layout, then the sign-off command's release form on the slice alone and on the cluster and the ECO side by side, then the own checks, `make handoff` and `make handoff-faults` on the same build; release 1.3's took 142 minutes on 8 threads, with a memory peak of 42.9 GB of 47, `r30_release_1_3`; the sign-off command refuses `--record` in its release form, so a new base's record comes from runs of their own, `make signoff-cluster SIGNOFF_FLAGS=--record`). Every layout target builds the outline that `OUTLINE` names in `flow/outlines.txt`: `derivative` by default, `release-1.0` for release 1.0's outline on today's flow.
 
 The sign-off command `signoff`, installed on the machine, is the project's sign-off and a tool the project needs; its configurations are `signoff/gce_slice.toml`, `signoff/gce_cluster.toml` and `signoff/gce_cluster_eco.toml` (the cluster with ECO 1), with the specification's limits in `signoff/*.limits.toml`. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder `build/` may be a link to a cache folder.
 
