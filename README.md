@@ -43,10 +43,10 @@ The figures below are those of the layouts of commit 8a0e764, the slice unchange
 
 ## Release 1.3
 
-Release 1.3 mends the cluster's monitor keep-out. Its floorplan had rounded each edge of the 20 x 20 um square to the nearest grid point, so the box was 20.034 x 19.980 um and the square's north edge lay 0.0775 um outside it, and the own keep-out and floorplan checks, which allowed each side or edge a tolerance either way, passed it. Now each edge rounds outward: the keep-out is the box from (193.104, 198.720) to (213.138, 218.970) um, 20.034 x 20.250 um, which holds the whole square at its stated centre (203.112, 208.7775) um. The rail cut, the 85 rows that stop at it, the spare grid and the bump array follow from the box (specification, Derivative outline). Both checks now fail when the blockage does not contain the square or a side is shorter than 20 um, and each is seen to fail on release 1.2's box.
+Release 1.3 mends the cluster's monitor keep-out, which in release 1.2 was 20.034 x 19.980 um, short of the 20 x 20 um square. Each edge now rounds outward to the grid, and the keep-out is the box from (193.104, 198.720) to (213.138, 218.970) um, 20.034 x 20.250 um, which holds the whole square at its stated centre (203.112, 208.7775) um. The rail cut, the 85 rows that stop at it, the spare grid and the bump array follow from the box (specification, Derivative outline). The own keep-out and floorplan checks fail when the blockage does not contain the square or a side is shorter than 20 um, and their fault cases plant release 1.2's box.
 
 * New base. The cluster is built again from its floorplan to GDS, with the RTL, outline, pins and flow settings of release 1.2. The slice is release 1.2's, its final DEF byte-identical.
-* ECO 1 on the new base. The plan takes the same three spares of group `spare_g007`. The held route of its ten changed nets first stopped with six faults at the NAND2's pins, so the route now releases the held nets beside faults that further router calls do not close and routes them again with the changed nets (15 nets here, 25 routed in all). M7 to M9 and the cells stay as the base has them.
+* ECO 1 on the new base. The plan takes the same three spares of group `spare_g007`. Where the router leaves faults that further calls do not close, the held route releases the held nets beside them and routes them again with the changed nets (15 nets on this base, 25 routed in all). M7 to M9 and the cells stay as the base has them.
 
 Release 1.3 is signed off on the layouts of commit 8a0e764 (`r29_keepout_base`). The slice's whole run went alone and passed its record check unchanged, and the cluster's and the ECO's whole runs went side by side with `--record`, which wrote their figures to `runs/signoff.csv`:
 
